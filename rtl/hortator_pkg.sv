@@ -1,0 +1,44 @@
+// Sizes and field positions shared by the Hortator-MOE units.
+package hortator_pkg;
+
+  // SIZING
+  localparam int LANES = 4;               // accepted range 3 to 4
+  localparam int BANKS = 8;
+  localparam int GROUPS = 64;             // groups of 32 weights in a 2,048-column row
+  localparam int GROUP_BITS = 128;        // 32 signed INT4 weights
+  localparam int ACT_WORD_BITS = 256;     // 32 signed INT8 activations
+  localparam int RING_SLOTS = 8;          // blocks held in the banks at once
+  localparam int BEATS_PER_ROW = 17;      // one scale beat and 16 weight beats
+  localparam int MAX_ROWS = 2048;
+  localparam int ROUTER_ROWS = 16;
+
+  // PASS KINDS
+  localparam logic [1:0] KIND_ROUTER = 2'd0;
+  localparam logic [1:0] KIND_UP = 2'd1;
+  localparam logic [1:0] KIND_DOWN = 2'd2;
+  localparam logic [1:0] KIND_RESERVED = 2'd3;
+
+  // COMMAND FIELDS
+  localparam int CMD_KIND_LSB = 0;
+  localparam int CMD_LOAD_BIT = 2;
+  localparam int CMD_TAG_LSB = 4;
+  localparam int CMD_ROWS_LSB = 8;
+
+  // RESPONSE FIELDS
+  localparam int RSP_TAG_LSB = 0;
+  localparam int RSP_FILL_ERROR_BIT = 3;
+  localparam int RSP_ACT_ERROR_BIT = 4;
+  localparam int RSP_REJECTED_BIT = 5;
+  localparam int RSP_TOP_EXPERT_LSB = 6;
+  localparam int RSP_SECOND_EXPERT_LSB = 10;
+  localparam int RSP_TOP_GATE_LSB = 14;
+  localparam int RSP_SECOND_GATE_LSB = 23;
+
+  // APB REGISTER ADDRESSES
+  localparam logic [11:0] ADDR_CAPABILITY = 12'h000;
+  localparam logic [11:0] ADDR_CONTROL = 12'h004;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_GATE_BASE = 12'h400;
+  localparam logic [3:0] VERSION = 4'd1;
+
+endpackage
