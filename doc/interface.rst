@@ -251,7 +251,7 @@ and scale s(g):
   nearest integer with ties to even, then saturated to the INT32 range.
 
 Legal data cannot overflow the accumulators or reach the saturation, since
-|P(g)| is at most 32 x 8 x 128 x 255 and 64 such terms stay below 2^31.
+the magnitude of P(g) is at most 32 x 8 x 128 x 255 and 64 such terms stay below 2^31.
 
 Gating
 ------
@@ -332,7 +332,8 @@ Where accesses meet
      - Their fills follow each other on the fill stream in command order.
        Results and responses also come in command order
    * - APB access while the core is in reset
-     - Ends with ``apb_pslverr`` high and no effect (see resets)
+     - Ends with ``apb_pslverr`` high and no effect. A write already in
+       flight when the reset begins may have taken effect (see resets)
 
 Resets
 ------

@@ -1,0 +1,757 @@
+Hortator-MOE specification
+==========================
+
+Hortator-MOE is the mixture-of-experts W4A8 GEMV engine of the phone NPU,
+which carries two of them. We harden it as one flat ASAP7 block (level
+``hortator``, top module ``hortator``) that runs ``clk`` at 889 ps
+(1.125 GHz) at SS, 0.63 V, 100 C. Weights stream in on a 512-bit fill port
+and are parked in eight single-port banks. ``LANES`` lanes read them back,
+and each lane builds one output row at a time against an activation vector
+that is broadcast from its own store. Results leave on a 128-bit stream, and
+every command ends with one response.
+
+``LANES`` is the sizing parameter of the block. It is 4 in this release and
+the RTL also supports 3, with throughput in proportion. At 4 lanes we plan
+about 52,000 placed standard cells and ten SRAM macros. The cell count is a
+plan figure and will be replaced by the measured one from the first
+synthesis.
+
+What is seen at the ports (port list, command and response fields, stream
+formats, registers, and the outcome where requests meet or a reset cuts
+traffic) is specified in the Hortator-MOE interface, and this document does
+not repeat it. Here we describe how the block is built to meet it.
+
+Passes
+------
+
+The NPU sequencer issues passes on the command port. Every row of a pass
+has 2,048 columns, which are 64 groups of 32 INT4 weights, so a pass of R
+rows is R x 64 steps. A step reads one group for each lane from the banks
+and one 256-bit word of the activation store.
+
+A pass moves through the block as follows.
+
+- The sequencer takes the command into its queue of two. The prefetch
+  scheduler takes the pass's fill beats (a scale beat and 16 weight beats
+  for each row), writes the groups into the banks and stages the scales
+  into the scale store.
+- If the command asks for a new activation vector, the activation store
+  takes 64 beats once the pass before has issued its last step.
+- The sequencer issues the steps of a block column by column as soon as
+  their groups and scales are in place. Each lane multiplies, sums, scales
+  and accumulates its row.
+- Finished rows enter the result FIFO and leave four to a beat. After a
+  router pass, gating picks the two experts and reads their gates.
+- The response is sent once the pass's last result beat has been accepted
+  and its fill and activation load have ended.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Kind
+     - Rows
+     - Result of a row
+   * - Router
+     - 16, one per expert
+     - INT32 score. Gating then returns the top two experts and their gates
+       in the response
+   * - Up
+     - 1 to 2,048 (1,024 in a layer)
+     - INT32 accumulator of the row
+   * - Merged-down
+     - 1 to 2,048 (2,048 in a layer)
+     - Columns 0 to 1,023 belong to the top expert and columns 1,024 to
+       2,047 to the second. The two partial sums are merged with the gates
+       of the last router pass
+
+Each row arrives as one scale beat with its 64 UINT8 group scales, followed
+by 16 weight beats of four groups each. The activation store holds 32 INT8
+entries in each 256-bit word. For a merged-down pass its words 0 to 31 hold
+the top expert's intermediate vector and words 32 to 63 the second
+expert's. The bit fields are given in the Hortator-MOE interface, sections
+Fill stream, Activation stream and Result stream.
+
+The arithmetic is exact up to the merge. A product of INT4 and INT8 is 12
+bits, a group sum is 17 bits, the scaled sum is 25 bits and the accumulator
+is INT32 with wrap-around. Merge computes g1 x acc_top + g2 x acc_second
+with UQ1.8 gates, rounds half to even at bit 8 and saturates to INT32. Each
+half of a merged-down row is at most 32 x 32 x 8 x 128 x 255 = 267,386,880
+in magnitude and the gates are below 2.0, so the merged result stays below
+1.07 x 10^9 and the saturation cannot be reached by legal traffic. It is
+built anyway, and its branch is a coverage exclusion for that reason.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 54
+
+   * - Unit
+     - Module
+     - Contents
+   * - Top
+     - ``hortator``
+     - Core reset synchroniser, ready and valid outputs forced low in
+       reset, SRAM instances, scan ports
+   * - Pass sequencer
+     - ``hortator_sequencer``
+     - Command queue of two, reserved-kind rejection, pass state, block
+       numbers and ring pointers, step issue, result credits, response FIFO
+       and response port
+   * - Prefetch scheduler
+     - ``hortator_prefetch``
+     - Fill skid buffer, beat count per pass, fill buffer of three beats
+       (12 group slots), placement, collision check, bank write control,
+       scale staging
+   * - Fill crossbar
+     - ``hortator_fill_crossbar``
+     - Any fill slot to any bank, 128 bits
+   * - Read crossbar
+     - ``hortator_read_crossbar``
+     - Any of the eight banks to each lane, 128 bits, selects from flops
+   * - Weight store
+     - 8 x ``sram_bank``
+     - Eight fakeram_256x128 banks, 65,536 weights in all
+   * - Scale store
+     - ``hortator_scale_reader``, ``sram_scale``
+     - One fakeram_256x64, its port, and the current and next scale word
+       held for each lane
+   * - Activation store
+     - ``hortator_activation``, ``sram_activation``
+     - Activation port and loader, one fakeram7_64x256
+   * - Lanes
+     - ``hortator_compute``
+     - ``LANES`` copies of operand and activation registers, 32
+       multipliers, adder tree, scale multiply and two accumulators
+   * - Gating
+     - ``hortator_compute``
+     - Top-two tracker, clipped score difference, gate table of 128 x 18
+       bits in flops
+   * - Merge
+     - ``hortator_compute``
+     - Gated sum, rounding, saturation, result packing, result FIFO and
+       result stream
+   * - Registers
+     - ``hortator_registers``
+     - Core side of the APB handshake, ``CAPABILITY``, ``CONTROL``,
+       ``STATUS`` and gate table access
+   * - APB slave
+     - ``hortator_apb``
+     - APB3 slave and the ``pclk`` side of the handshake
+   * - Wrappers
+     - ``clock_gate``, ``sync_cell``, ``reset_sync``
+     - Integrated clock gate (ICGx2), two-flop synchroniser, reset
+       synchroniser
+
+Placement of groups in the banks
+--------------------------------
+
+A block is up to ``LANES`` consecutive rows of one pass, one row for each
+lane. Every pass starts a new block, so a pass whose row count is not a
+multiple of ``LANES`` ends with a partial block. The idle lanes of a partial
+block are masked in issue, gating and result packing. Blocks are numbered
+B = 0, 1, 2 and so on across passes, and block B uses ring slot B mod 8.
+
+Group c of lane i's row in block B is stored in bank (c + 2i + B) mod 8 at
+address 32 x slot + c/2 (integer division). For example, group 5 of lane
+2's row in block 9 lies in bank (5 + 4 + 9) mod 8 = 2 at address
+32 x 1 + 2 = 34.
+
+- A step reads the ``LANES`` groups of one column c. They lie in distinct
+  banks of parity (c + B) mod 2 at one common address. Over a row each lane
+  visits all eight banks, so the read crossbar is a true 8-to-1 for each
+  lane.
+- A weight beat writes four consecutive banks. The block term moves the
+  parity from one block to the next, so over two blocks every fill slot
+  reaches every bank and all 64 slot-to-bank selects are used.
+- The scheduler writes up to four groups a cycle, at most one per bank,
+  into banks of the parity that the lanes are not reading. In a cycle with
+  no read all eight banks are free.
+- The fill buffer holds three beats (12 group slots). While the lanes
+  read, only one parity is free in a cycle, and a beat holds two groups of
+  each parity, so a beat takes two cycles to write. With two beats and a
+  registered slot-free flag, a slot would have to be freed and refilled on
+  the same edge, and the buffer then carries only two beats in three
+  cycles.
+
+The collision rule has two parts. A group is never written to a bank that
+is read in the same cycle, and a step is issued only when all its groups
+were written in an earlier cycle.
+
+The scale store keeps lane i's 64 scales of block B in words
+32 x slot + 8i to 32 x slot + 8i + 7. The scale of column c is byte c mod 8
+of word 32 x slot + 8i + c/8. Each lane holds its current and its next
+scale word, so the store sees at most one read every two cycles and the
+staged scale beat is written in the free cycles. The scale-ready issue rule
+is as follows.
+
+- A scale word is read only after its row's scale beat has been written.
+- A step is issued only when every active lane holds the scale word for its
+  column.
+
+Without this rule, in the fill-bound steady state at four lanes, lane 3
+fetches the first scale word of block B+1 about nine cycles before that
+row's scale beat arrives, and scales eight groups with the values left in
+the slot by block B-7.
+
+The ring rule is the whole prefetch rule. The writer may start block B+8
+only after block B has issued its last step. Nothing else limits how far
+ahead the writer runs, so the next expert loads while the current one
+drains.
+
+A step of block B can issue only after the last row of the block has
+arrived up to column c. At four lanes, lane 3's row begins at beat 51 of
+its block (three
+rows of 17 beats before it), so the first step of a pass that could not be
+prefetched starts about 50 beats after its first fill beat. A pass that
+waits in the queue is prefetched during the pass before it.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - Issue
+     - Address and chip enable to the four banks of one parity, crossbar
+       selects registered, activation word address, scale word selection
+   * - Read
+     - Bank output through the read crossbar into each lane's operand
+       register, and activation store output into each lane's activation
+       register
+   * - Multiply
+     - 32 exact products and the first levels of the adder tree
+   * - Sum
+     - Rest of the tree and the 17-bit carry-propagate adder
+   * - Scale
+     - 17 x 8 multiply by the unsigned scale to 25 bits
+   * - Accumulate
+     - acc = acc + scaled, INT32
+
+Two paths are fixed at one cycle and never gain a stage. The first is the
+bank read through the read crossbar into the operand register, because the
+collision check relies on a read taking exactly the Issue and Read cycles.
+The second is the INT32 accumulate loop. The other lane stages are not
+fixed. Where the 32-input tree does not fit Multiply and Sum, it gets a
+third stage, and the Sum stage's adder is split if it exceeds 600 ps.
+
+Read path budget
+~~~~~~~~~~~~~~~~
+
+We derive the budget at SS with the macro clocked on time and then add the
+early SRAM clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - ps
+   * - Clock period
+     - 889
+   * - Setup uncertainty
+     - -25
+   * - Macro clock-to-output, 218 ps with a 10% derate for its
+       typical-only view
+     - -240
+   * - Operand register setup
+     - about -30
+   * - Clock skew
+     - about -30
+   * - Left for wire and the 8-to-1 multiplexer
+     - about 560
+   * - Worst route, about 250 um from a far bank through the crossbar to
+       a far lane, buffered
+     - about -150
+   * - Multiplexer with its selects from flops, and 5% OCV on the path
+     - about -110
+   * - Planned slack
+     - about 300
+   * - Gain from the early SRAM clock
+     - +50
+
+The crossbar's selects are registered at the end of the Issue cycle, so
+only the multiplexer data path sits between the SRAM output and the
+operand register. Each bank's read data pins are the lowest 37 um of its
+pin edge, nearest the crossbar.
+
+SRAM clocking
+~~~~~~~~~~~~~
+
+We clock the SRAMs about 50 ps before the flops around them. The macros'
+inputs need 50 ps of hold after the clock at every corner, and there are
+about 1,440 of them (138 on each bank, 74 on the scale store and 264 on the
+activation store).
+
+- With the macro clock 50 ps late, an input must hold for
+  50 + 50 + 8 = 108 ps after its launching edge (lateness, macro hold, hold
+  uncertainty). A flop's clock-to-output at the fast corner is about 40 ps,
+  so each input would need about 70 ps of delay cells.
+- With the macro clock 50 ps early, the same input must hold for
+  -50 + 50 + 8 = 8 ps, which the driving flop's clock-to-output covers
+  without delay cells.
+- The read path gains the same 50 ps (see the table above).
+- The write data path (fill buffer, fill crossbar, bank input) loses it.
+  It keeps 889 ps less 50 (early capture), 55 (macro setup with the
+  derate), 25 (uncertainty), 30 (skew) and 95 (flop clock-to-output at
+  SS), which is 634 ps, so about 600 ps is left for the fill crossbar and
+  its wire.
+
+For that reason the macro inputs (address, chip enable, write enable and
+write data) are driven from flops or from a shallow multiplexer of flops.
+
+Lane stages and the accumulate loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane stage keeps 889 - 25 (uncertainty) - 30 (skew) - 95
+(clock-to-output) - 15 (setup) = 724 ps. With 5% OCV, 600 ps of logic
+grows to 630 ps and leaves about 90 ps for wire, so the Multiply and Sum
+stages are budgeted at 600 ps of logic at synthesis. A 700 ps budget would grow to 735 ps before
+any wire and could be closed only with SLVT across some 20,000 lane cells,
+which the SLVT limit does not allow.
+
+The accumulate loop adds a 25-bit operand to a 32-bit register. That is
+about 200 ps at SS, well inside the cycle.
+
+Boundary between issue and lanes
+--------------------------------
+
+The RTL is split at the Read stage. The issue side (top, sequencer,
+prefetch, crossbars, activation store) drives a step's data into the
+compute side (lanes, gating, merge, result stream) in the Read cycle. If
+cycle t is the Issue stage of a step, the SRAMs sample their inputs at the
+end of cycle t, and the lanes capture the read data at the end of cycle
+t+1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Signals
+     - Direction
+     - Timing and rule
+   * - ``read_valid``, ``read_lane_active``, ``read_column``,
+       ``read_kind``, ``read_row_base``, ``read_pass_last``
+     - to lanes
+     - Registered, valid in cycle t+1. Rows of a block are
+       ``read_row_base`` + i for each active lane i. Idle lanes give no
+       result
+   * - ``read_weights``
+     - to lanes
+     - Combinational from the banks through the read crossbar in cycle
+       t+1, captured in the operand registers (fixed path)
+   * - ``read_activations``
+     - to lanes
+     - Combinational from the activation store in cycle t+1. Each lane
+       captures its own copy
+   * - ``read_scales``
+     - to lanes
+     - Registered, the scale of group c for each lane's row
+   * - ``result_credit``
+     - to issue
+     - One-cycle pulse when a block's result storage is freed. The issue
+       side starts a new block only while it holds a credit. It has
+       ``RESULT_CREDITS`` (4) after reset, spends one when column 0 of a
+       block issues and gets one back for each pulse
+   * - ``pass_done``, experts and gates
+     - to issue
+     - One pulse for each pass that issued steps, in pass order, after the
+       pass's last result beat has been accepted (for a router pass, also
+       after the gate lookup)
+
+The lane pipeline never stalls. Result credits are the only back-pressure,
+and the result storage is sized for ``RESULT_CREDITS`` blocks of ``LANES``
+results. Steps of a block issue in column order 0 to 63 and blocks in
+order, with idle cycles allowed between any two steps. The issue side also
+sends one-cycle events to the registers for the sticky ``STATUS`` bits
+(fill length error, activation length error, rejected command), and the
+sequencer sends a pass's response once its ``pass_done`` has arrived and its
+fill and activation load have ended.
+
+Throughput
+----------
+
+A row costs 17 fill beats for 2,048 weights, so the fill port bounds the
+block at 2,048 / 17 = 120.5 weights a cycle (94.1% of the 128 peak). The
+sustained workload is one layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - Pass
+     - Rows
+     - Weights
+     - Fill beats
+   * - Router
+     - 16
+     - 32,768
+     - 272
+   * - Up, top expert
+     - 1,024
+     - 2,097,152
+     - 17,408
+   * - Up, second expert
+     - 1,024
+     - 2,097,152
+     - 17,408
+   * - Merged-down
+     - 2,048
+     - 4,194,304
+     - 34,816
+   * - Layer
+     - 4,112
+     - 8,421,376
+     - 69,904
+
+At peak the layer takes 8,421,376 / 128 = 65,792 cycles, and the fill port
+makes it 69,904. The activation reload for the merged-down pass (64 beats),
+the two pass starts that cannot be prefetched (the router pass, and the
+first up pass, which waits for the router's response) at about 50 beats
+each, and the gating response add about 300 cycles. We expect about
+8,421,376 / 70,200 = 120 weights a cycle against the 112 required
+(seven-eighths of peak). The requirement allows about 75,200 cycles, which
+leaves about 5,000 cycles of margin.
+
+At three lanes the peak is 96 weights a cycle, below the fill bound, so the
+lanes rather than the fill port bound the block.
+
+The testbench's workload run prints ``FIGURE weights_per_cycle X`` and
+``FIGURE lanes N``, counting the layer's weights over the cycles from the
+router command's acceptance to the last response. The limits hold
+X / (32 N) at 0.875 or more. The measured figure is not available yet.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 22 34
+
+   * - Clock
+     - Period (func)
+     - Period (shift)
+     - Uncertainty (hold, setup)
+     - Contents
+   * - ``clk``
+     - 889 ps
+     - 10 ns
+     - 8 ps, 25 ps
+     - Everything except the APB slave
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 250 ps, 250 ps
+     - APB slave and its side of the crossing, about 120 flops
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 20 56
+
+   * - Mode
+     - ``scan_en``
+     - ``rst_n``, ``presetn``
+     - Clocks
+   * - ``func``
+     - 0
+     - Functional
+     - ``clk`` at 889 ps, ``pclk`` at 10 ns, asynchronous
+   * - ``shift``
+     - 1
+     - Held at 1
+     - Both at 100 MHz
+
+The two clocks are asynchronous, and only the APB handshake crosses between
+them. The APB side raises a level request, which a ``sync_cell`` brings into
+``clk``. The address, write data and direction are held while the request
+is high and are qualified by it. The core answers with a level acknowledge,
+which a ``sync_cell`` brings back into ``pclk``, and holds its read data
+while the acknowledge is high. The ``pclk`` domain is kept small because
+every one of its paths pays the 250 ps hold uncertainty. The crossings are
+bounded by maximum delays, with no clock groups.
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+``reset_sync``. Every other flop has a synchronous reset, because the kit's
+scan flops have no asynchronous reset. Datapath registers are not reset,
+and the gate table keeps its contents through a core reset.
+
+- ``cmd_ready``, ``fill_tready``, ``act_tready``, ``res_tvalid`` and
+  ``rsp_valid`` are gated with the core's asynchronously asserted reset at
+  the ports, and ``apb_pready`` with the APB reset. No transfer then
+  completes on the edge at which a reset is first seen. The path from each
+  reset port to these outputs is bounded by a maximum delay.
+- A second ``reset_sync``, clocked by ``pclk`` and cleared asynchronously
+  by ``rst_n``, marks the core reset on the APB side. A reset pulse of any
+  width clears it, including one shorter than a ``pclk`` period, so a
+  pending access always ends with ``apb_pslverr`` and its request is
+  dropped.
+- After a core reset the core acts only on a request that it has seen
+  rise, so a request held across the reset is neither done late nor done
+  twice.
+- An APB reset alone ends the handshake in flight. The APB side raises a
+  new request only after the core's acknowledge has fallen, so a cut access
+  cannot be taken for the next one.
+
+The outcomes at the ports, including when a write cut by a reset may have
+taken effect, are given in the Hortator-MOE interface, section Resets.
+
+Clock gates
+-----------
+
+All clock gating goes through ``clock_gate`` (ICGx2) with ``scan_en`` as its
+test enable. We place one gate for each of these groups:
+
+- each lane pipeline stage group, enabled by that stage's valid
+- each beat of the fill buffer
+- each row of gate-table entries
+- each result FIFO entry
+
+Other wide register groups may be gated where it saves power, but no gate
+adds logic depth to the two fixed paths.
+
+Scan
+----
+
+The block has 16 scan chains. Chains 0 to 14 are on ``clk`` and chain 15 is
+on ``pclk``, so no chain crosses a domain. The flow replaces the flops with
+their scan twins and stitches the chains after synthesis, and the RTL ties
+``scan_out`` low until then. From the planned flop count, the ``clk``
+chains hold about 470 flops each and the ``pclk`` chain about 115, which
+takes about 4.7 us a load at 100 MHz.
+
+- The reset synchronisers' flops are not scanned.
+- No chain ends on a synchroniser's first stage.
+- The kit's scan flops have only an inverting output, so a chain may invert
+  its data. Lengths and inversion are in each build's scan report.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Scan flops at 0.36 um2
+     - about 7,200
+     - 2,600
+   * - Other cells at 0.09 um2
+     - about 45,000
+     - 4,050
+   * - Standard cells, rounded up
+     -
+     - 6,700
+   * - fakeram_256x128, 16.72 x 84 um
+     - 8
+     - 11,236
+   * - fakeram_256x64, 16.72 x 42 um
+     - 1
+     - 702
+   * - fakeram7_64x256, 33.25 x 46.8 um
+     - 1
+     - 1,556
+   * - Macros
+     -
+     - 13,494
+
+Tap cells (0.03 um2 each, a few thousand) add under 200 um2 and are left out
+of the sizing. At a starting utilization of 46% (cells, taps and macros over
+the notched core), the core needs (6,700 + 13,494) / 0.46 = about 43,900
+um2. The notch takes 35% of the width by 40% of the height, which is 14% of
+the rectangle, so the core's bounding rectangle is 43,900 / 0.86 = about
+51,050 um2. At 4:3 that is about 261 x 196 um, and with the core margin the
+die is about 263 x 197 um. The notch is then 0.35 x 263 = 92 um wide and
+0.40 x 197 = 79 um high, which leaves 171 um of north edge west of the notch
+and 118 um of east edge below it.
+
+The utilization of 46% is low on purpose, for the crossbar's wiring. Both
+it and the sizes above are planned figures. The floorplan script derives
+the outline from the first synthesis's cell area, and the measured figures
+will replace these.
+
+Layout
+~~~~~~
+
+::
+
+   y=197 +----------------------------------------+
+         | north pins: cmd, rsp, apb, scan, clocks |      notch 92 x 79
+         | B0> <B1   B2> <B3   B4> <B5   B6> <B7   |   (no cells, no pins)
+         | banks 16.7 x 84 um, channels of 9 um    |
+   y=112 |                                         +---------------------+ y=118
+         | fill crossbar under the bank pins, read crossbar,             |
+         | sequencer, gating                  fill skid, fill buffer,    |<- fill
+         |                                    scheduler                  |   pins
+         | lane 0   lane 1   [act][scale]   lane 2   lane 3   merge      |
+   y=0   +---------------------------------------------------------------+
+         x=0                                     x=171                  x=263
+           south pins: activation under the act store, result under merge
+
+- The banks stand upright in a row along the north of the west part, flush
+  with the core edge. Their pins are on M4 along one long edge, so only R0
+  and MY are used, which also keeps the read data pins at the bottom of the
+  edge. Pairs face each other across a channel, and the backs of
+  neighbouring pairs nearly abut.
+- The crossbar strip sits below the bank row at the middle of the block,
+  between the banks, the fill path in the east wing and the lanes in the
+  south band. The notch pinches this corner, so we check its congestion
+  first.
+- The activation store sits in the south band between lanes 1 and 2 and
+  broadcasts both ways. Its 521 signal pins are on adjacent M4 tracks along
+  its 46.8 um edge, so it gets a channel of about 12 um free of cells in
+  front of them. The scale store sits beside it.
+- Macros keep a halo for pin access and tap rows. Where a macro meets the
+  core edge it lies flush with it, because rows narrower than 14 um beside a
+  macro get no taps. Every cell must lie within 30 um of a tap.
+
+Bank channels
+~~~~~~~~~~~~~
+
+West of the notch the eight banks take 8 x 16.72 = 133.8 um of the 171 um,
+which leaves about 37 um for the four channels and the gaps between backs,
+so each channel is about 9 um wide. A channel carries the signal pins of two
+banks, 2 x 267 = 534 signals. The vertical layers give
+1/0.036 + 1/0.048 + 1/0.064 = 64.2 tracks per um (M3, M5 and M7), so the 534
+signals need 8.3 um and a 9 um channel has about 580 tracks before any
+strap. An 8 um channel (513 tracks) would not carry them, and 12 um
+channels would make the row 8 x 16.72 + 4 x 12 = 182 um long, against 171
+um.
+
+The margin is small, so pin escape also uses M5 and M7 over the banks (the
+macros block only M1 to M4), joined by M6 jogs. The power straps over the
+banks are kept sparse for that. We judge the row at global route by its
+congestion map and overflow count.
+
+Pins
+~~~~
+
+The fill pins sit on the east edge below the notch, facing the NoC router,
+on M4 and M6. The other pins use vertical layers. All pins are at a 0.192
+um pitch, and the counts below follow from the Hortator-MOE interface,
+section Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 10 12 14 12
+
+   * - Edge
+     - Ports
+     - Pins
+     - Length
+     - Slots (one layer)
+     - Use
+   * - North, west of the notch
+     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``cmd_*``, ``rsp_*``,
+       ``apb_*``, ``scan_*``
+     - 218
+     - 171 um
+     - 890
+     - 24%
+   * - East, below the notch
+     - ``fill_*``
+     - 515
+     - 118 um
+     - 614
+     - 42% on two layers
+   * - South
+     - ``act_*`` (under the activation store), ``res_*`` (under merge, at
+       the east end)
+     - 518
+     - 263 um
+     - 1,369
+     - 38%
+   * - West and notch edges
+     - none
+     - 0
+     -
+     -
+     -
+
+The block has 1,251 signal pins in all. On M4 alone the fill pins would
+fill 84% of their edge, so they use M4 and M6. The 259 activation pins take
+about 50 um of edge on one layer and about 25 um on two, against the 33 um
+width of the store above them.
+
+Layers and power grid
+~~~~~~~~~~~~~~~~~~~~~
+
+- Signals route on M1 to M7. M8 and M9 are left free for the top level's
+  power.
+- The grid uses M1 and M2 rails along the rows, M5 and M6 straps, and M7
+  straps, which are the block's supply pins (``VDD``, ``VSS``).
+- The macros' M4 supply stripes join M5 straps laid over them. Over the
+  banks these straps are sparse, to leave tracks for pin escape.
+
+Static IR drop
+--------------
+
+The static drop must stay within 3% of the supply on each rail (``VDD`` and
+``VSS``), measured from the M7 supply pins with the power of the workload
+run. The macro powers are fixed inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Each (mW)
+     - Total (mW)
+   * - fakeram_256x128
+     - 8
+     - 3.5
+     - 28
+   * - fakeram_256x64
+     - 1
+     - 2
+     - 2
+   * - fakeram7_64x256
+     - 1
+     - 3
+     - 3
+
+The banks draw 28 of the 33 mW of macro power in the north-west row, just
+where the straps are sparse, so we check the drop there first. The standard
+cell power comes from the workload activity on the final netlist and is not
+known yet.
+
+Threshold voltage mix
+---------------------
+
+At most 28% of the cells may be SLVT, to keep the phone's standby leakage
+down. LVT is unrestricted. Synthesis maps to LVT and leaves SLVT to timing
+repair, and the 600 ps lane stage budget is chosen so that the lanes close
+without broad use of SLVT.
+
+What we measure ourselves
+-------------------------
+
+The sign-off command does not measure these figures, so short scripts of
+our own do, in CI where they are cheap.
+
+- Utilization over the notched core, pin edges (no pin on a notch edge),
+  macro orientation, keep-outs and routing layers of the placed design
+- The SLVT share of cells
+- A scan shift simulation through all 16 chains
+- A four-state reset simulation (Icarus) with no unknown control output
+  after reset
+- The placed cell count against the planned 52,000
+- A simulation at ``LANES`` = 3 of a router pass followed by an up pass
+
+RTL freeze
+----------
+
+The RTL is not frozen yet. At freeze, the outline derived from the first
+synthesis is fixed and joins the locked limits, and coverage joins the
+checks run on every landing. Until then the sizes in this document are
+planned figures.
