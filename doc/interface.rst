@@ -84,8 +84,10 @@ Commands
 --------
 
 A command is accepted when ``cmd_valid`` and ``cmd_ready`` are both high.
-The block holds at most two commands that have not finished issuing, and
-``cmd_ready`` is low while both entries are taken or the core is in reset.
+The block holds at most two commands that have not finished issuing and at
+most eight responses that have not been sent. ``cmd_ready`` is low while both
+command entries are taken, while eight responses wait (``rsp_ready`` held
+low), or while the core is in reset.
 
 .. list-table:: ``cmd_data``
    :header-rows: 1

@@ -11,6 +11,19 @@ package hortator_pkg;
   localparam int BEATS_PER_ROW = 17;      // one scale beat and 16 weight beats
   localparam int MAX_ROWS = 2048;
   localparam int ROUTER_ROWS = 16;
+  localparam int RESULT_CREDITS = 4;      // blocks of results the back end can hold
+  localparam int LANE_BITS = 2;
+  localparam int BLOCK_BITS = 4;          // block numbers run modulo twice the ring
+  localparam int ROW_COUNT_BITS = 12;
+  localparam int FILL_BEAT_BITS = 512;
+  localparam int SLOTS_PER_BEAT = 4;
+  localparam int FILL_ENTRIES = 3;        // fill buffer depth in beats
+  localparam int FILL_SLOTS = FILL_ENTRIES * SLOTS_PER_BEAT;
+  localparam int SCALE_WORD_BITS = 64;
+  localparam int SCALE_WORDS_PER_ROW = 8;
+  localparam int ACT_WORDS = 64;
+  localparam int RESPONSE_DEPTH = 8;      // commands accepted and not yet answered
+  localparam int RESPONSE_BITS = 3;
 
   // PASS KINDS
   localparam logic [1:0] KIND_ROUTER = 2'd0;

@@ -1,0 +1,117 @@
+// Top-two expert tracker and gate lookup of a router pass.
+module hortator_gating (
+  input  logic        clk,
+  input  logic        core_reset_n,
+  input  logic        scan_en,
+
+  // ROUTER SCORES IN ROW ORDER
+  input  logic        score_valid,
+  input  logic [31:0] score,
+  input  logic [3:0]  score_expert,
+  input  logic        score_first,          // row 0 of the pass
+  input  logic        score_last,           // last row of the pass
+
+  // LOOKUP
+  input  logic [4:0]  gate_shift,
+  output logic [6:0]  lookup_index,
+  input  logic [17:0] lookup_data,
+
+  // KEPT RESULT
+  output logic [3:0]  top_expert,
+  output logic [3:0]  second_expert,
+  output logic [8:0]  top_gate,
+  output logic [8:0]  second_gate,
+  output logic        lookup_busy
+);
+
+  // CONTROL
+  logic difference_pending;
+  logic index_pending;
+  logic lookup_pending;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      difference_pending <= 1'b0;
+      index_pending <= 1'b0;
+      lookup_pending <= 1'b0;
+    end else begin
+      difference_pending <= score_valid & score_last;
+      index_pending <= difference_pending;
+      lookup_pending <= index_pending;
+    end
+  end
+
+  assign lookup_busy = difference_pending | index_pending | lookup_pending;
+
+  // TOP-TWO TRACKER
+  // A score replaces only when strictly greater, so the lower row wins ties.
+  logic        tracker_clk;
+  logic [31:0] top_score;
+  logic [31:0] second_score;
+  logic [3:0]  top_row;
+  logic [3:0]  second_row;
+  logic        second_seen;
+  logic        above_top;
+  logic        above_second;
+
+  clock_gate u_tracker_gate (.clk(clk), .enable(score_valid), .test_enable(scan_en), .gated_clk(tracker_clk));
+
+  assign above_top = $signed(score) > $signed(top_score);
+  assign above_second = $signed(score) > $signed(second_score);
+
+  always_ff @(posedge tracker_clk) begin
+    if (score_first) begin
+      top_score <= score;
+      top_row <= score_expert;
+      second_seen <= 1'b0;
+    end else if (above_top) begin
+      top_score <= score;
+      top_row <= score_expert;
+      second_score <= top_score;
+      second_row <= top_row;
+      second_seen <= 1'b1;
+    end else if (!second_seen || above_second) begin
+      second_score <= score;
+      second_row <= score_expert;
+      second_seen <= 1'b1;
+    end
+  end
+
+  // DIFFERENCE
+  logic        difference_clk;
+  logic [32:0] difference;
+
+  clock_gate u_difference_gate (.clk(clk), .enable(difference_pending), .test_enable(scan_en), .gated_clk(difference_clk));
+
+  always_ff @(posedge difference_clk) begin
+    difference <= {top_score[31], top_score} - {second_score[31], second_score};
+  end
+
+  // TABLE INDEX
+  logic        index_clk;
+  logic [32:0] shifted;
+
+  clock_gate u_index_gate (.clk(clk), .enable(index_pending), .test_enable(scan_en), .gated_clk(index_clk));
+
+  assign shifted = difference >> gate_shift;
+
+  always_ff @(posedge index_clk) begin
+    lookup_index <= (|shifted[32:7]) ? 7'd127 : shifted[6:0];
+  end
+
+  // KEPT EXPERTS AND GATES
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      top_expert <= '0;
+      second_expert <= '0;
+      top_gate <= '0;
+      second_gate <= '0;
+    end else if (lookup_pending) begin
+      top_expert <= top_row;
+      second_expert <= second_row;
+      top_gate <= lookup_data[8:0];
+      second_gate <= lookup_data[17:9];
+    end
+  end
+
+endmodule
