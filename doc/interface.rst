@@ -11,8 +11,8 @@ Configuration and the gate table are reached over APB3 on the separate
 Every stream and the command and response ports follow the AXI4-Stream
 valid/ready rule: a transfer happens on a rising ``clk`` edge at which both
 valid and ready are high, and a source never lowers valid or changes data
-while valid is high and ready is low. ``LANES`` is 4 in this release (3 is
-supported by the RTL, with the same port behaviour and lower throughput).
+while valid is high and ready is low. ``LANES`` is 3 in this release (4 is
+supported by the RTL, with the same port behaviour and higher throughput).
 
 Ports
 -----

@@ -10,11 +10,17 @@ and each lane builds one output row at a time against an activation vector
 that is broadcast from its own store. Results leave on a 128-bit stream, and
 every command ends with one response.
 
-``LANES`` is the sizing parameter of the block. It is 4 in this release and
-the RTL also supports 3, with throughput in proportion. At 4 lanes we plan
-about 52,000 placed standard cells and ten SRAM macros. The cell count is a
-plan figure and will be replaced by the measured one from the first
-synthesis.
+``LANES`` is the sizing parameter of the block, and the RTL supports 3 and
+4 with throughput in proportion. The plan was 4 lanes at about 52,000
+placed standard cells and ten SRAM macros. The first synthesis of the full
+RTL at the SS corner gave 91,141 standard cells at 4 lanes and 79,586 at 3
+lanes (11,677 and 10,682 flip-flops), so we build 3 lanes, the size nearer
+the plan, and take about 80,000 cells as the planned size from now on. The
+difference from the plan is in the kit's mapping and in fixed logic, not
+in lanes: the ASAP7 flip-flops that have a scan twin have only an inverted
+output, which costs about one inverter per flip-flop (12,000 cells), and
+the fill crossbar, the gate table with its two read ports and the fill
+buffers are about 40,000 cells that do not scale with ``LANES``.
 
 What is seen at the ports (port list, command and response fields, stream
 formats, registers, and the outcome where requests meet or a reset cuts
@@ -418,8 +424,10 @@ each, and the gating response add about 300 cycles. We expect about
 (seven-eighths of peak). The requirement allows about 75,200 cycles, which
 leaves about 5,000 cycles of margin.
 
-At three lanes the peak is 96 weights a cycle, below the fill bound, so the
-lanes rather than the fill port bound the block.
+At three lanes, which this release builds, the peak is 96 weights a cycle,
+below the fill bound, so the lanes rather than the fill port bound the
+block. The layer then takes at least 8,421,376 / 96 = 87,723 cycles, and
+the requirement of seven-eighths of peak is 84 weights a cycle.
 
 The testbench's workload run prints ``FIGURE weights_per_cycle X`` and
 ``FIGURE lanes N``, counting the layer's weights over the cycles from the

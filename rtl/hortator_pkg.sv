@@ -2,7 +2,7 @@
 package hortator_pkg;
 
   // SIZING
-  localparam int LANES = 4;               // accepted range 3 to 4
+  localparam int LANES = 3;               // accepted range 3 to 4
   localparam int BANKS = 8;
   localparam int GROUPS = 64;             // groups of 32 weights in a 2,048-column row
   localparam int GROUP_BITS = 128;        // 32 signed INT4 weights
