@@ -1,0 +1,416 @@
+#!/usr/bin/env python3
+import argparse
+import copy
+import os
+import sys
+
+sys.dont_write_bytecode = True
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import hortator_model as model
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+FIRST_LINE = "// written by model/make_cases.py from model/hortator_model.py"
+
+IDENTITY_MAP = 0xFEDCBA9876543210
+RECORD_WORDS = 16
+NO_CONTROL = 0xFFFFFFFF
+MAX_PASSES = 63
+MAX_RESULT_BEATS = 4096
+MAX_OVERRIDES = 4
+
+# Fill seeds follow the experts of the last router response, as the
+# sequencer would choose them.
+SEED_FIXED = 0
+SEED_TOP = 1
+SEED_SECOND = 2
+SEED_PAIR = 3
+
+FLAG_DROPPED = 1
+
+
+def pass_seed(base, mode, top, second):
+    if mode == SEED_TOP:
+        return base ^ (top << 8)
+    if mode == SEED_SECOND:
+        return base ^ (second << 8)
+    if mode == SEED_PAIR:
+        return base ^ (top << 8) ^ (second << 12)
+    return base
+
+
+class Pass:
+    def __init__(self, kind, rows=16, load=False, fill_seed=1, seed_mode=SEED_FIXED,
+                 row_map=IDENTITY_MAP, fill_beats=None, act_seed=0, act_beats=None,
+                 control=None, reserved=0, dropped=False, cuts_load=False, note=""):
+        self.kind = kind
+        self.rows = rows
+        self.load = load
+        self.fill_seed = fill_seed
+        self.seed_mode = seed_mode
+        self.row_map = row_map
+        self.fill_beats = fill_beats
+        self.act_seed = act_seed
+        self.act_beats = act_beats
+        self.control = control
+        self.reserved = reserved
+        self.dropped = dropped
+        self.cuts_load = cuts_load
+        self.note = note
+
+    def pass_rows(self):
+        return model.ROUTER_ROWS if self.kind == model.KIND_ROUTER else self.rows
+
+
+class Run:
+    def __init__(self, name, gate_seed, overrides=(), full_table=False):
+        self.name = name
+        self.gate_seed = gate_seed
+        self.overrides = list(overrides)
+        self.full_table = full_table
+        self.engine = model.Engine()
+        for index, value in enumerate(model.gate_table_values(gate_seed)):
+            self.engine.gate_table[index] = value
+        for index, value in self.overrides:
+            self.engine.gate_table[index] = value
+        self.records = []
+        self.result_lines = []
+        self.result_beats = 0
+        self.used_entries = set()
+
+    def trial(self, entry):
+        """Runs a pass on a copy of the engine and returns its result."""
+        saved = self.engine
+        self.engine = copy.deepcopy(saved)
+        try:
+            return self.add(entry, record=False)
+        finally:
+            self.engine = saved
+
+    def add(self, entry, record=True):
+        engine = self.engine
+        index = len(self.records)
+        if entry.control is not None:
+            engine.control = entry.control & 0x1F
+
+        tag = index & 7
+        command = model.command_word(entry.kind, entry.load, tag, entry.rows, entry.reserved)
+        seed = pass_seed(entry.fill_seed, entry.seed_mode, engine.top_expert, engine.second_expert)
+        fill_beats = 0
+        if entry.kind != model.KIND_RESERVED:
+            exact = model.BEATS_PER_ROW * entry.pass_rows()
+            fill_beats = exact if entry.fill_beats is None else entry.fill_beats
+        act_beats = 0
+        if entry.load and entry.kind != model.KIND_RESERVED:
+            act_beats = model.ACT_BEATS if entry.act_beats is None else entry.act_beats
+
+        row_map = entry.row_map if entry.kind == model.KIND_ROUTER else None
+        fill_stream = iter(model.fill_packet(seed, fill_beats, row_map))
+        act_stream = iter(model.act_packet(entry.act_seed, act_beats))
+        result = engine.run_pass(command, fill_stream, act_stream)
+        if not record:
+            return result
+
+        if entry.kind == model.KIND_ROUTER:
+            self.used_entries.add(result.gate_index)
+        if entry.cuts_load:
+            engine.drop_activation()
+        beats = result.beats()
+        label = "pass %d kind %d rows %d%s" % (index, entry.kind, entry.pass_rows(),
+                                             " " + entry.note if entry.note else "")
+        self.records.append([
+            command & model.MASK32,
+            command >> 32,
+            entry.fill_seed,
+            entry.seed_mode,
+            fill_beats,
+            entry.row_map & model.MASK32,
+            entry.row_map >> 32,
+            entry.act_seed,
+            act_beats,
+            result.response,
+            len(beats),
+            self.result_beats,
+            NO_CONTROL if entry.control is None else entry.control,
+            FLAG_DROPPED if entry.dropped else 0,
+            0,
+            0,
+            label,
+        ])
+        self.result_lines.append("// " + label)
+        for beat in beats:
+            self.result_lines.append("".join("%08x" % word for word in reversed(beat)))
+        self.result_beats += len(beats)
+        return result
+
+    def core_reset(self):
+        self.engine.core_reset()
+
+    def gate_mask(self):
+        if self.full_table:
+            return (1 << model.GATE_ENTRIES) - 1
+        mask = 0
+        for index in self.used_entries:
+            for neighbour in (index - 1, index, index + 1):
+                if 0 <= neighbour < model.GATE_ENTRIES:
+                    mask |= 1 << neighbour
+        return mask
+
+    def files(self):
+        if len(self.records) > MAX_PASSES or self.result_beats > MAX_RESULT_BEATS:
+            raise ValueError("run %s is larger than the testbench tables" % self.name)
+        if len(self.overrides) > MAX_OVERRIDES:
+            raise ValueError("run %s has too many gate overrides" % self.name)
+        mask = self.gate_mask()
+        header = [len(self.records), self.gate_seed]
+        header += [(mask >> (32 * word)) & model.MASK32 for word in range(4)]
+        header += [self.result_beats, 0]
+        overrides = self.overrides + [(NO_CONTROL, 0)] * (MAX_OVERRIDES - len(self.overrides))
+        for index, value in overrides:
+            header += [index, value]
+        lines = [FIRST_LINE, "// header of run %s" % self.name]
+        lines.append(" ".join("%08x" % word for word in header))
+        for record in self.records:
+            lines.append(" ".join("%08x" % word for word in record[:RECORD_WORDS]) + " // " + record[-1])
+        passes = "\n".join(lines) + "\n"
+        results = "\n".join([FIRST_LINE] + self.result_lines) + "\n"
+        return {self.name + ".passes.hex": passes, self.name + ".results.hex": results}
+
+
+def shift_for_index(difference):
+    """Smallest gate_shift that keeps the index below 128 without clipping."""
+    return max(0, difference.bit_length() - 7)
+
+
+def score_gap(result):
+    scores = result.rows
+    top, second = model.top_two(scores)
+    return scores[top] - scores[second], top, second
+
+
+def keep_entries_clear(run, low, high):
+    """The APB runs write test values into these gate entries."""
+    for index in run.used_entries:
+        if low - 1 <= index <= high + 1:
+            raise ValueError("run %s looks up gate entry %d, which its APB test writes" % (run.name, index))
+
+
+# RUNS
+
+def workload():
+    run = Run("workload", gate_seed=0x6A7E0001, full_table=True)
+    router = Pass(model.KIND_ROUTER, load=True, fill_seed=0x0E0D0001, act_seed=0xACE00001)
+    difference, _, _ = score_gap(run.trial(router))
+    router.control = shift_for_index(difference) + 1
+    run.add(router)
+    run.add(Pass(model.KIND_UP, rows=1024, fill_seed=0x50000001, seed_mode=SEED_TOP, note="top expert"))
+    run.add(Pass(model.KIND_UP, rows=1024, fill_seed=0x50000001, seed_mode=SEED_SECOND, note="second expert"))
+    run.add(Pass(model.KIND_DOWN, rows=2048, load=True, fill_seed=0xD0000001, seed_mode=SEED_PAIR,
+                 act_seed=0xACE00002, note="merged"))
+    return run
+
+
+def stalls():
+    run = Run("stalls", gate_seed=0x6A7E0002)
+    state = model.mix32(0x57A11500)
+
+    def draw(limit):
+        nonlocal state
+        state = model.xorshift32(state)
+        return state % limit
+
+    # Reserved command bits are filled with noise to check that they are ignored.
+    def noise():
+        value = (draw(1 << 32) << 32) | draw(1 << 32)
+        return value & ~((1 << 19) - 1) | (draw(4) & 1) << 3 | (draw(4) & 1) << 7
+
+    kinds = [model.KIND_ROUTER, model.KIND_UP, model.KIND_DOWN, model.KIND_UP,
+             model.KIND_ROUTER, model.KIND_DOWN, model.KIND_RESERVED, model.KIND_UP,
+             model.KIND_DOWN, model.KIND_UP, model.KIND_ROUTER, model.KIND_DOWN,
+             model.KIND_DOWN, model.KIND_UP, model.KIND_RESERVED, model.KIND_ROUTER,
+             model.KIND_DOWN, model.KIND_UP, model.KIND_DOWN, model.KIND_UP]
+    # Every fourth pass is long enough to fill the result buffer under back-pressure.
+    control = 12
+    for index, kind in enumerate(kinds):
+        rows = 24 + draw(40) if index % 4 == 1 else 1 + draw(12)
+        load = index == 0 or draw(3) == 0
+        reserved = noise()
+        if kind == model.KIND_ROUTER:
+            reserved |= draw(2048) << 8
+        run.add(Pass(kind, rows=rows, load=load, fill_seed=0x57000000 + index,
+                     act_seed=0xAC570000 + index, reserved=reserved,
+                     control=control if index == 0 else None))
+    return run
+
+
+def core_reset():
+    run = Run("core_reset", gate_seed=0x6A7E0003)
+    router = Pass(model.KIND_ROUTER, load=True, fill_seed=0xC0000001, act_seed=0xACC00001)
+    difference, _, _ = score_gap(run.trial(router))
+    router.control = shift_for_index(difference)
+    run.add(router)
+    run.add(Pass(model.KIND_DOWN, rows=4, fill_seed=0xC0000002))
+    run.add(Pass(model.KIND_RESERVED, note="sets REJECTED"))
+    run.add(Pass(model.KIND_UP, rows=12, fill_seed=0xC0000003, dropped=True, note="reset in fill"))
+    run.core_reset()
+    run.add(Pass(model.KIND_UP, rows=4, fill_seed=0xC0000004, note="kept vector"))
+    run.add(Pass(model.KIND_DOWN, rows=4, fill_seed=0xC0000005, note="cleared gates"))
+    run.add(Pass(model.KIND_UP, rows=4, load=True, fill_seed=0xC0000006, act_seed=0xACC00002,
+                 dropped=True, cuts_load=True, note="reset in activation load"))
+    run.core_reset()
+    run.add(Pass(model.KIND_UP, rows=4, load=True, fill_seed=0xC0000007, act_seed=0xACC00003))
+    run.add(Pass(model.KIND_UP, rows=8, fill_seed=0xC0000008, dropped=True, note="reset in results"))
+    run.core_reset()
+    run.add(Pass(model.KIND_UP, rows=4, fill_seed=0xC0000009, note="kept vector"))
+    return run
+
+
+def apb_reset():
+    run = Run("apb_reset", gate_seed=0x6A7E0004)
+    run.add(Pass(model.KIND_UP, rows=256, load=True, fill_seed=0xA0000001, act_seed=0xACA00001,
+                 note="runs across the APB resets"))
+    run.add(Pass(model.KIND_ROUTER, fill_seed=0xA0000002, control=0))
+    run.add(Pass(model.KIND_DOWN, rows=6, fill_seed=0xA0000003))
+    keep_entries_clear(run, 4, 15)
+    return run
+
+
+def apb_core_reset():
+    run = Run("apb_core_reset", gate_seed=0x6A7E0005)
+    run.add(Pass(model.KIND_UP, rows=32, load=True, fill_seed=0xB0000001, act_seed=0xACB00001,
+                 dropped=True, note="cut by the long reset"))
+    run.core_reset()
+    run.add(Pass(model.KIND_ROUTER, load=True, fill_seed=0xB0000002, act_seed=0xACB00002, control=0))
+    run.add(Pass(model.KIND_DOWN, rows=5, fill_seed=0xB0000003))
+    keep_entries_clear(run, 4, 15)
+    return run
+
+
+def tlast():
+    run = Run("tlast", gate_seed=0x6A7E0006)
+    run.add(Pass(model.KIND_UP, rows=4, load=True, fill_seed=0x7A000001, act_seed=0xAC7A0001))
+    run.add(Pass(model.KIND_UP, rows=6, fill_seed=0x7A000002, fill_beats=6 * 17 - 30, note="early fill_tlast"))
+    run.add(Pass(model.KIND_UP, rows=3, fill_seed=0x7A000003))
+    run.add(Pass(model.KIND_ROUTER, fill_seed=0x7A000004, fill_beats=16 * 17 + 20, control=0,
+                 note="late fill_tlast"))
+    run.add(Pass(model.KIND_UP, rows=2, fill_seed=0x7A000005))
+    run.add(Pass(model.KIND_UP, rows=4, load=True, fill_seed=0x7A000006, act_seed=0xAC7A0002,
+                 act_beats=40, note="early act_tlast"))
+    run.add(Pass(model.KIND_UP, rows=4, load=True, fill_seed=0x7A000007, act_seed=0xAC7A0003))
+    run.add(Pass(model.KIND_UP, rows=4, load=True, fill_seed=0x7A000008, act_seed=0xAC7A0004,
+                 act_beats=74, note="late act_tlast"))
+    run.add(Pass(model.KIND_UP, rows=2, load=True, fill_seed=0x7A000009, act_seed=0xAC7A0005))
+    run.add(Pass(model.KIND_DOWN, rows=3, load=True, fill_seed=0x7A00000A, act_seed=0xAC7A0006,
+                 fill_beats=3 * 17 - 1, act_beats=1, note="early fill_tlast and act_tlast"))
+    run.add(Pass(model.KIND_UP, rows=3, fill_seed=0x7A00000B, fill_beats=3 * 17 + 1,
+                 note="fill_tlast one beat late"))
+    run.add(Pass(model.KIND_UP, rows=2, load=True, fill_seed=0x7A00000C, act_seed=0xAC7A0007))
+    return run
+
+
+def partial():
+    run = Run("partial", gate_seed=0x6A7E0007)
+    run.add(Pass(model.KIND_UP, rows=1, load=True, fill_seed=0x9A000001, act_seed=0xAC9A0001))
+    run.add(Pass(model.KIND_UP, rows=2, fill_seed=0x9A000002))
+    run.add(Pass(model.KIND_UP, rows=3, fill_seed=0x9A000003))
+    run.add(Pass(model.KIND_ROUTER, fill_seed=0x9A000004, control=9))
+    run.add(Pass(model.KIND_UP, rows=5, fill_seed=0x9A000005))
+    run.add(Pass(model.KIND_DOWN, rows=6, fill_seed=0x9A000006))
+    run.add(Pass(model.KIND_RESERVED, load=True, rows=9, note="reserved kind with load"))
+    run.add(Pass(model.KIND_UP, rows=7, load=True, fill_seed=0x9A000007, act_seed=0xAC9A0002))
+    run.add(Pass(model.KIND_DOWN, rows=9, fill_seed=0x9A000008))
+    run.add(Pass(model.KIND_UP, rows=4, fill_seed=0x9A000009))
+    return run
+
+
+def gating():
+    run = Run("gating", gate_seed=0x6A7E0008,
+              overrides=[(0, 0x00800080), (127, 0x01FF01FF)])
+    seed = 0x6A000001
+    router = Pass(model.KIND_ROUTER, load=True, fill_seed=seed, act_seed=0xAC6A0001)
+    difference, top, second = score_gap(run.trial(router))
+    shift = shift_for_index(difference)
+    if shift == 0:
+        raise ValueError("router seed gives too small a score difference")
+
+    router.control = shift
+    router.note = "index from the top seven bits"
+    run.add(router)
+    run.add(Pass(model.KIND_DOWN, rows=8, fill_seed=0x6A000010))
+    run.add(Pass(model.KIND_ROUTER, fill_seed=seed, control=shift - 1, note="index clipped at 127"))
+    run.add(Pass(model.KIND_DOWN, rows=4, fill_seed=0x6A000011, note="largest gates"))
+    run.add(Pass(model.KIND_ROUTER, fill_seed=seed, control=0, note="index clipped at 127"))
+    run.add(Pass(model.KIND_ROUTER, fill_seed=seed, control=31, note="largest shift"))
+
+    # Rows that share a seed give equal scores, so the lower row must win.
+    def with_row(row_map, row, source):
+        return row_map & ~(0xF << (4 * row)) | source << (4 * row)
+
+    low = 0 if top != 0 else 1
+    run.add(Pass(model.KIND_ROUTER, fill_seed=seed, row_map=with_row(IDENTITY_MAP, low, top),
+                 control=3, note="tie for the top expert"))
+    spare = min(row for row in range(16) if row not in (top, second))
+    tie_map = with_row(IDENTITY_MAP, spare, second)
+    tie = Pass(model.KIND_ROUTER, fill_seed=seed, row_map=tie_map, note="tie for the second expert")
+    difference, _, _ = score_gap(run.trial(tie))
+    tie.control = shift_for_index(difference)
+    run.add(tie)
+    run.add(Pass(model.KIND_ROUTER, fill_seed=seed, row_map=0, control=7, note="sixteen equal scores"))
+    run.add(Pass(model.KIND_DOWN, rows=16, fill_seed=0x6A000012, note="rounding ties at half gates"))
+    run.add(Pass(model.KIND_DOWN, rows=5, load=True, fill_seed=0x6A000013, act_seed=0xAC6A0002))
+    return run
+
+
+def lanes3():
+    run = Run("lanes3", gate_seed=0x6A7E0009)
+    run.add(Pass(model.KIND_ROUTER, load=True, fill_seed=0x3A000001, act_seed=0xAC3A0001, control=10))
+    run.add(Pass(model.KIND_UP, rows=10, fill_seed=0x3A000002))
+    run.add(Pass(model.KIND_DOWN, rows=5, fill_seed=0x3A000003))
+    return run
+
+
+def registers():
+    run = Run("registers", gate_seed=0x6A7E000A)
+    run.add(Pass(model.KIND_RESERVED, note="sets REJECTED"))
+    run.add(Pass(model.KIND_UP, rows=2, load=True, fill_seed=0x4E000001, act_seed=0xAC4E0001))
+    return run
+
+
+RUNS = [workload, stalls, core_reset, apb_reset, apb_core_reset, tlast, partial, gating, registers, lanes3]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Expected results of the testbench runs")
+    parser.add_argument("--check", action="store_true", help="compare with tests/cases and write nothing")
+    parser.add_argument("runs", nargs="*", help="runs to write (default all)")
+    arguments = parser.parse_args()
+
+    selected = [run for run in RUNS if not arguments.runs or run.__name__ in arguments.runs]
+    if arguments.runs and len(selected) != len(arguments.runs):
+        parser.error("unknown run in %s" % arguments.runs)
+
+    stale = []
+    for build in selected:
+        for name, text in build().files().items():
+            path = os.path.join(CASES, name)
+            if arguments.check:
+                try:
+                    with open(path) as handle:
+                        current = handle.read()
+                except FileNotFoundError:
+                    current = None
+                if current != text:
+                    stale.append(name)
+            else:
+                os.makedirs(CASES, exist_ok=True)
+                with open(path, "w") as handle:
+                    handle.write(text)
+    if stale:
+        print("stale or missing in tests/cases: " + ", ".join(stale))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
