@@ -4,8 +4,9 @@ module hortator_apb (
   input  logic        presetn,
   input  logic        rst_n,
   input  logic        apb_psel,
-  // A transfer is taken from its setup phase, and pready is raised no earlier
-  // than its second access cycle, so penable and the byte offset are not needed.
+  // penable is not needed, because a transfer is taken from its setup phase
+  // and pready rises no earlier than its third access cycle. paddr[1:0] is
+  // ignored.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        apb_penable,
   input  logic        apb_pwrite,

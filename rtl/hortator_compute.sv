@@ -61,12 +61,11 @@ module hortator_compute
   // STEP PIPELINE
   logic [LANES-1:0] operand_valid;
   logic [LANES-1:0] pair_valid;
-  logic [LANES-1:0] partial_valid;
   logic [LANES-1:0] group_valid;
   logic [LANES-1:0] scaled_valid;
-  logic [3:0]       step_start;                 // operand, pair, partial, group
-  logic [3:0]       step_second;
-  logic [3:0]       step_final;
+  logic [2:0]       step_start;                 // operand, pair, group
+  logic [2:0]       step_second;
+  logic [2:0]       step_final;
   logic             scaled_start;
   logic             scaled_second;
   logic             scaled_final;
@@ -76,27 +75,25 @@ module hortator_compute
     if (!core_reset_n) begin
       operand_valid <= '0;
       pair_valid <= '0;
-      partial_valid <= '0;
       group_valid <= '0;
       scaled_valid <= '0;
       block_done <= 1'b0;
     end else begin
       operand_valid <= read_valid ? read_lane_active : '0;
       pair_valid <= operand_valid;
-      partial_valid <= pair_valid;
-      group_valid <= partial_valid;
+      group_valid <= pair_valid;
       scaled_valid <= group_valid;
       block_done <= scaled_valid != '0 && scaled_final;
     end
   end
 
   always_ff @(posedge clk) begin
-    step_start <= {step_start[2:0], read_start};
-    step_second <= {step_second[2:0], read_second};
-    step_final <= {step_final[2:0], read_final};
-    scaled_start <= step_start[3];
-    scaled_second <= step_second[3];
-    scaled_final <= step_final[3];
+    step_start <= {step_start[1:0], read_start};
+    step_second <= {step_second[1:0], read_second};
+    step_final <= {step_final[1:0], read_final};
+    scaled_start <= step_start[2];
+    scaled_second <= step_second[2];
+    scaled_final <= step_final[2];
   end
 
   // LANES
@@ -113,7 +110,6 @@ module hortator_compute
       .read_scale        (read_scales[8*i +: 8]),
       .operand_valid     (operand_valid[i]),
       .pair_valid        (pair_valid[i]),
-      .partial_valid     (partial_valid[i]),
       .group_valid       (group_valid[i]),
       .scaled_valid      (scaled_valid[i]),
       .accumulate_start  (scaled_start),

@@ -12,7 +12,6 @@ module hortator_lane (
   // STAGE VALIDS
   input  logic         operand_valid,
   input  logic         pair_valid,
-  input  logic         partial_valid,
   input  logic         group_valid,
   input  logic         scaled_valid,
   input  logic         accumulate_start,     // first column of this accumulator
@@ -41,7 +40,6 @@ module hortator_lane (
   // CLOCK GATES
   logic operand_clk;
   logic pair_clk;
-  logic partial_clk;
   logic group_clk;
   logic scaled_clk;
   logic top_clk;
@@ -49,8 +47,7 @@ module hortator_lane (
 
   clock_gate u_operand_gate (.clk(clk), .enable(read_enable), .test_enable(scan_en), .gated_clk(operand_clk));
   clock_gate u_pair_gate (.clk(clk), .enable(operand_valid), .test_enable(scan_en), .gated_clk(pair_clk));
-  clock_gate u_partial_gate (.clk(clk), .enable(pair_valid), .test_enable(scan_en), .gated_clk(partial_clk));
-  clock_gate u_group_gate (.clk(clk), .enable(partial_valid), .test_enable(scan_en), .gated_clk(group_clk));
+  clock_gate u_group_gate (.clk(clk), .enable(pair_valid), .test_enable(scan_en), .gated_clk(group_clk));
   clock_gate u_scaled_gate (.clk(clk), .enable(group_valid), .test_enable(scan_en), .gated_clk(scaled_clk));
   clock_gate u_top_gate (.clk(clk), .enable(scaled_valid & ~accumulate_second), .test_enable(scan_en), .gated_clk(top_clk));
   clock_gate u_second_gate (.clk(clk), .enable(scaled_valid & accumulate_second), .test_enable(scan_en), .gated_clk(second_clk));
@@ -103,28 +100,24 @@ module hortator_lane (
   end
 
   always_ff @(posedge pair_clk) begin
-    pair_sum <= pair_next;
+    for (int p = 0; p < 16; p++) begin
+      pair_sum[p] <= pair_next[p];
+    end
     pair_scale <= operand_scale;
   end
 
   // SUM STAGE
-  logic signed [14:0] partial_sum [4];
-  logic [7:0]         partial_scale;
-
-  always_ff @(posedge partial_clk) begin
-    for (int q = 0; q < 4; q++) begin
-      partial_sum[q] <= 15'(pair_sum[4*q]) + 15'(pair_sum[4*q+1]) + 15'(pair_sum[4*q+2]) + 15'(pair_sum[4*q+3]);
-    end
-    partial_scale <= pair_scale;
-  end
-
-  // TOTAL STAGE
+  // One 16-operand sum lets synthesis build a single carry-save tree with one
+  // carry-propagate adder at its end.
   logic signed [16:0] group_sum;
   logic [7:0]         group_scale;
 
   always_ff @(posedge group_clk) begin
-    group_sum <= 17'(partial_sum[0]) + 17'(partial_sum[1]) + 17'(partial_sum[2]) + 17'(partial_sum[3]);
-    group_scale <= partial_scale;
+    group_sum <= 17'(pair_sum[0]) + 17'(pair_sum[1]) + 17'(pair_sum[2]) + 17'(pair_sum[3])
+               + 17'(pair_sum[4]) + 17'(pair_sum[5]) + 17'(pair_sum[6]) + 17'(pair_sum[7])
+               + 17'(pair_sum[8]) + 17'(pair_sum[9]) + 17'(pair_sum[10]) + 17'(pair_sum[11])
+               + 17'(pair_sum[12]) + 17'(pair_sum[13]) + 17'(pair_sum[14]) + 17'(pair_sum[15]);
+    group_scale <= pair_scale;
   end
 
   // SCALE STAGE
