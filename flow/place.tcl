@@ -1,0 +1,94 @@
+source $::env(FLOW_DIR)/setup.tcl
+source $flow_dir/png.tcl
+
+load_stage 2_floorplan.odb
+set start_time [clock seconds]
+
+# GLOBAL PLACEMENT
+# The density target sits a little above the cells' share of the free rows,
+# so the logic spreads into the crossbar's wiring instead of packing.
+set block [ord::get_db_block]
+set row_area 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set row_area [expr { $row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]] }]
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    set cell_area [expr { $cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+  }
+}
+set density [format %.2f [expr { min(0.70, $cell_area / $row_area + 0.20) }]]
+puts "PLACE cell area [format %.1f $cell_area] um2 over [format %.1f $row_area] um2 of rows, density target $density"
+
+global_placement -timing_driven -routability_driven -density $density
+write_db $build_dir/3_gpl.odb
+
+# PORT BUFFERS
+# The SDC holds scan_en at 0, and buffer_ports and repair_design leave a
+# constant net alone. The enable switches in shift mode, so the case analysis
+# is lifted for the repair and the SDC is read again after it.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+buffer_ports -inputs -outputs
+
+# Each port buffer moves onto its pin, so that the port drives almost no wire.
+# The north pins stand 84 um above the logic, across the bank row, and their
+# buffers are legalised into the bank channels.
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1 } {
+    continue
+  }
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set x [expr { ([$pin xMin] + [$pin xMax] - [[$buffer getMaster] getWidth]) / 2 }]
+  set y [expr { ([$pin yMin] + [$pin yMax] - [[$buffer getMaster] getHeight]) / 2 }]
+  $buffer setLocation $x $y
+  incr moved
+}
+puts "PLACE port buffers moved onto their pins: $moved"
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design
+read_sdc constraints/hortator_func.sdc
+
+# LEGALISATION
+# A few cells end global placement over a macro or the notch, further from a
+# free site than the default search of 27 um reaches.
+detailed_placement -max_displacement 60
+
+# Legalisation stretches a few repaired nets again, which a second short
+# repair takes back.
+estimate_parasitics -placement
+repair_design
+detailed_placement -max_displacement 60
+optimize_mirroring
+check_placement -verbose
+set place_minutes [format %.1f [expr { ([clock seconds] - $start_time) / 60.0 }]]
+puts "PLACE runtime $place_minutes min"
+
+# REPORTS
+# Setup at SS and hold at FF, with the derates and uncertainty of the SDC.
+estimate_parasitics -placement
+set timing_report $reports_dir/place_timing.rpt
+tee -file $timing_report {report_tns -max -digits 1}
+tee -file $timing_report -append {report_wns -max -digits 1}
+tee -file $timing_report -append {report_worst_slack -max -digits 1}
+tee -file $timing_report -append {report_worst_slack -min -digits 1}
+report_checks -corner ss -path_delay max -group_path_count 20 -fields {slew cap input_pins fanout} \
+  -digits 1 >> $timing_report
+report_checks -corner ff -path_delay min -group_path_count 5 -digits 1 >> $timing_report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_electrical.rpt
+tee -file $reports_dir/place_cells.rpt -quiet {report_cell_usage -verbose}
+report_core_figures PLACE
+
+write_db $build_dir/3_place.odb
+save_layout_image $reports_dir/place.png false

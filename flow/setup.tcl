@@ -1,0 +1,110 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir $::env(BUILD_DIR)
+set flow_dir $::env(FLOW_DIR)
+set reports_dir $build_dir/reports
+file mkdir $reports_dir
+set_thread_count $::env(THREADS)
+
+set vt_tags {L R SL}
+set sram_masters {fakeram_256x128 fakeram_256x64 fakeram7_64x256}
+
+# LIBRARY EXCHANGE FORMAT
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_tags {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach sram $sram_masters {
+  read_lef $platform_dir/lef/$sram.lef
+}
+
+# LIBERTY AT SS AND FF
+source $platform_dir/liberty_suppressions.tcl
+define_corners ss ff
+set lib_dir $platform_dir/lib/NLDM
+foreach {corner tag} {ss SS ff FF} {
+  foreach vt $vt_tags {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${tag}_nldm_220123.lib
+  }
+  # The SRAM views are typical only, so both corners read the same file.
+  foreach sram $sram_masters {
+    read_liberty -corner $corner $lib_dir/$sram.lib
+  }
+}
+
+# CELLS KEPT FROM REPAIR
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+proc apply_dont_use { patterns } {
+  foreach pattern $patterns {
+    set cells [get_lib_cells -quiet */$pattern]
+    if { [llength $cells] > 0 } {
+      set_dont_use $cells
+    }
+  }
+}
+
+# SITE AND TAPS
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# ROUTING LAYERS
+proc set_block_routing_layers { } {
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+}
+
+# WIRE PARASITICS
+proc set_block_wire_rc { } {
+  source $::platform_dir/setRC.tcl
+  # The platform averages clock wires at 51 ohm/um, and the tree will run on
+  # M5 at 19 ohm/um.
+  set_wire_rc -clock -layer M5
+}
+
+proc load_stage { odb_name } {
+  read_db $::build_dir/$odb_name
+  read_sdc constraints/hortator_func.sdc
+  apply_dont_use $::dont_use_patterns
+  set_block_wire_rc
+  set_block_routing_layers
+}
+
+# CORE FIGURES
+# Utilization counts cells, taps and macros over the notched core.
+proc report_core_figures { stage } {
+  set block [ord::get_db_block]
+  set points [[$block getCoreAreaPolygon] getPoints]
+  set count [$points size]
+  set twice_area 0.0
+  for { set index 0 } { $index < $count } { incr index } {
+    set here [$points get $index]
+    set next [$points get [expr { ($index + 1) % $count }]]
+    set twice_area [expr { $twice_area + double([$here getX]) * [$next getY] - double([$next getX]) * [$here getY] }]
+  }
+  set core_area [expr { abs($twice_area) / 2.0 / pow([$block getDbUnitsPerMicron], 2) }]
+
+  set cells 0
+  set taps 0
+  set macros 0
+  set cell_area 0.0
+  set total_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr { [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
+    set total_area [expr { $total_area + $area }]
+    if { [$master isBlock] } {
+      incr macros
+    } elseif { [$master getName] eq $::tap_master } {
+      incr taps
+    } else {
+      incr cells
+      set cell_area [expr { $cell_area + $area }]
+    }
+  }
+  puts "$stage cells $cells ([format %.1f $cell_area] um2), taps $taps, macros $macros,\
+    utilization [format %.1f [expr { 100.0 * $total_area / $core_area }]]% of the notched core ([format %.1f $core_area] um2)"
+}
