@@ -1,0 +1,129 @@
+DESIGN := hortator
+THREADS ?= 8
+BUILD_DIR := build/$(DESIGN)
+FLOW_DIR := flow
+LOG_DIR := $(BUILD_DIR)/logs
+HASH_DIR := $(BUILD_DIR)/hash
+VIEWS_DIR := build/views
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan place cts route final views ci signoff bench early check-floorplan clean FORCE
+
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+# STAGE INPUTS
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files read from design.json: is jq installed?)
+endif
+SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+COMMON_INPUTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/png.tcl $(SDC_FILES)
+SYNTH_INPUTS := design.json $(RTL_FILES) $(FLOW_DIR)/synth.tcl
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(COMMON_INPUTS)
+PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/place.tcl $(COMMON_INPUTS)
+CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(COMMON_INPUTS)
+ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/route.tcl $(COMMON_INPUTS)
+FINAL_INPUTS := $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/final.tcl $(COMMON_INPUTS)
+VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/views.tcl $(COMMON_INPUTS)
+
+# CONTENT HASHES
+# A stage depends on its hash file, which is rewritten only when the sha256 of
+# the stage's inputs changes. Stages therefore rerun on content, and a touched
+# or rebuilt but equal input leaves them alone. OpenROAD results depend on the
+# thread count, so it counts as an input of those stages.
+define stage_hash
+	@mkdir -p $(HASH_DIR)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(HASH_DIR)/synth.sha256: $(SYNTH_INPUTS) FORCE
+	$(call stage_hash,$(SYNTH_INPUTS))
+
+$(HASH_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
+	$(call stage_hash,$(FLOORPLAN_INPUTS),threads $(THREADS))
+
+$(HASH_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
+	$(call stage_hash,$(PLACE_INPUTS),threads $(THREADS))
+
+$(HASH_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
+	$(call stage_hash,$(CTS_INPUTS),threads $(THREADS))
+
+$(HASH_DIR)/route.sha256: $(ROUTE_INPUTS) FORCE
+	$(call stage_hash,$(ROUTE_INPUTS),threads $(THREADS))
+
+$(HASH_DIR)/final.sha256: $(FINAL_INPUTS) FORCE
+	$(call stage_hash,$(FINAL_INPUTS),threads $(THREADS))
+
+$(HASH_DIR)/views.sha256: $(VIEWS_INPUTS) FORCE
+	$(call stage_hash,$(VIEWS_INPUTS),threads $(THREADS))
+
+# STAGES
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+place: $(BUILD_DIR)/3_place.odb
+cts: $(BUILD_DIR)/4_cts.odb
+route: $(BUILD_DIR)/5_route.odb
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+
+$(BUILD_DIR)/1_synth.v: $(HASH_DIR)/synth.sha256
+	@mkdir -p $(LOG_DIR)
+	yosys -q -l $(LOG_DIR)/1_synth.log -c $(FLOW_DIR)/synth.tcl
+
+$(BUILD_DIR)/2_floorplan.odb: $(HASH_DIR)/floorplan.sha256
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) $(FLOW_DIR)/floorplan.tcl | tee $(LOG_DIR)/2_floorplan.log
+
+$(BUILD_DIR)/3_place.odb: $(HASH_DIR)/place.sha256
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) $(FLOW_DIR)/place.tcl | tee $(LOG_DIR)/3_place.log
+
+$(BUILD_DIR)/4_cts.odb: $(HASH_DIR)/cts.sha256
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) $(FLOW_DIR)/cts.tcl | tee $(LOG_DIR)/4_cts.log
+
+$(BUILD_DIR)/5_route.odb: $(HASH_DIR)/route.sha256
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) $(FLOW_DIR)/route.tcl | tee $(LOG_DIR)/5_route.log
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(HASH_DIR)/final.sha256
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) $(FLOW_DIR)/final.tcl | tee $(LOG_DIR)/6_final.log
+
+# HAND-OFF VIEWS
+# One session a corner, because a session with both corners loaded writes
+# the slow clock-to-output into the fast view.
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef)
+
+views: $(VIEWS)
+
+$(VIEWS) &: $(HASH_DIR)/views.sha256
+	@mkdir -p $(VIEWS_DIR) $(LOG_DIR)
+	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	VIEW_CORNER=ss $(OPENROAD) $(FLOW_DIR)/views.tcl | tee $(LOG_DIR)/7_views_ss.log
+	VIEW_CORNER=ff $(OPENROAD) $(FLOW_DIR)/views.tcl | tee $(LOG_DIR)/7_views_ff.log
+	@for view in $(VIEWS); do test -s $$view || { echo "views: $$view was not written" >&2; exit 1; }; done
+
+# CHECKS
+check-floorplan: $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/check_floorplan.tcl
+	$(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(LOG_DIR)/check_floorplan.log
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN).bench
+
+early: $(BUILD_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb
+
+ci: bench place early check-floorplan
+
+signoff: final views check-floorplan
+	signoff run $(SIGNOFF_CONFIG)
+
+clean:
+	rm -rf $(BUILD_DIR) $(VIEWS_DIR)
+
+FORCE:

@@ -1,0 +1,81 @@
+include = "signoff/hortator.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/hortator/1_synth.v"
+odb = "build/hortator/6_final.odb"
+gds = "build/hortator/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hortator_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hortator_shift.sdc"]
+
+# OTHER PORTS
+# Clocks, resets and scan ports take the interface ports' driver and load.
+# Shift mode has no budgets of its own, so every port there keeps at least
+# the tightest functional one.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# SRAM MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis, and the RTL ties scan_out low"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.apb_request"]
+reason = "APB request level, brought into clk by a sync_cell"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.core_acknowledge"]
+reason = "core acknowledge level, brought into pclk by a sync_cell"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.apb_write", "u_apb.apb_word_address", "u_apb.apb_write_data"]
+reason = "held while the request is high, and taken by the core only on the synchronised request edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.core_read_data"]
+reason = "held while the acknowledge is high, and taken by the APB side only with the synchronised acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asserted asynchronously and released through reset_sync, rst_n on clk and on pclk, presetn on pclk"
