@@ -90,5 +90,26 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_
 tee -file $reports_dir/place_cells.rpt -quiet {report_cell_usage -verbose}
 report_core_figures PLACE
 
+# SUPPLY CONNECTIONS
+# Repair and port buffers join the grid here, and a cell left off either
+# supply stops the flow.
+global_connect
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if { ($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL" } {
+      puts "PLACE unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+      incr unconnected
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+if { $unconnected > 0 } {
+  puts "PLACE error: $unconnected supply pins are unconnected"
+  exit 1
+}
+
 write_db $build_dir/3_place.odb
 save_layout_image $reports_dir/place.png false
