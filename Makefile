@@ -113,7 +113,7 @@ check-floorplan: $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/check_floorplan.tcl
 	$(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(LOG_DIR)/check_floorplan.log
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/$(DESIGN).bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/$(DESIGN).bench
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb
