@@ -263,6 +263,9 @@ def core_reset():
     run.add(Pass(model.KIND_UP, rows=8, fill_seed=0xC0000008, dropped=True, note="reset in results"))
     run.core_reset()
     run.add(Pass(model.KIND_UP, rows=4, fill_seed=0xC0000009, note="kept vector"))
+    run.add(Pass(model.KIND_UP, rows=2, fill_seed=0xC000000A, dropped=True, note="reset with the response waiting"))
+    run.core_reset()
+    run.add(Pass(model.KIND_UP, rows=3, fill_seed=0xC000000B, note="kept vector"))
     return run
 
 
@@ -306,6 +309,14 @@ def tlast():
     run.add(Pass(model.KIND_UP, rows=3, fill_seed=0x7A00000B, fill_beats=3 * 17 + 1,
                  note="fill_tlast one beat late"))
     run.add(Pass(model.KIND_UP, rows=2, load=True, fill_seed=0x7A00000C, act_seed=0xAC7A0007))
+
+    # These late fill_tlast beats arrive long after the pass's last step, so
+    # the next commands are accepted while the fill still drops beats. Two
+    # such passes in a row put the waiting commands in both command entries.
+    run.add(Pass(model.KIND_UP, rows=1, fill_seed=0x7A00000D, fill_beats=17 + 400, note="fill_tlast far late"))
+    run.add(Pass(model.KIND_UP, rows=2, fill_seed=0x7A00000E, fill_beats=2 * 17 + 400, note="fill_tlast far late"))
+    run.add(Pass(model.KIND_UP, rows=3, fill_seed=0x7A00000F))
+    run.add(Pass(model.KIND_UP, rows=2, fill_seed=0x7A000010))
     return run
 
 

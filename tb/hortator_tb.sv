@@ -156,6 +156,7 @@ module hortator_tb;
   int release_edges;                     // clk edges since the core reset was last seen
   longint quiet_cycles;
   int res_stall_cycles;
+  int rsp_stall_cycles;
 
   // Stream shaping, written by the test process.
   int cmd_gap;                           // percent of cycles a source or sink idles
@@ -164,6 +165,7 @@ module hortator_tb;
   int res_gap;
   int rsp_gap;
   int res_hold_pass;                     // sink stops after this pass's first result beat
+  bit rsp_hold;                          // response sink stops
   logic [31:0] gap_state;
 
   // Source generators
@@ -361,6 +363,7 @@ module hortator_tb;
     res_waiting = 1'b0;
     rsp_waiting = 1'b0;
     res_stall_cycles = 0;
+    rsp_stall_cycles = 0;
   endfunction
 
   function automatic bit skip(input int percent);
@@ -555,6 +558,11 @@ module hortator_tb;
         end else begin
           res_stall_cycles = 0;
         end
+        if (rsp_valid && !rsp_ready) begin
+          rsp_stall_cycles = rsp_stall_cycles + 1;
+        end else begin
+          rsp_stall_cycles = 0;
+        end
       end
 
       // NEWLY ISSUED PASSES
@@ -654,7 +662,7 @@ module hortator_tb;
       end else begin
         res_tready <= !skip(res_gap);
       end
-      rsp_ready <= !skip(rsp_gap);
+      rsp_ready <= !rsp_hold && !skip(rsp_gap);
 
       // PROGRESS
       any_transfer = cmd_transfer || fill_transfer || act_transfer || res_transfer || rsp_transfer;
@@ -1147,6 +1155,16 @@ module hortator_tb;
     end
     core_reset(12, 9);
     res_hold_pass = -1;
+    wait_idle();
+
+    // response waiting at the reset edge
+    rsp_hold = 1'b1;
+    issue(10);
+    while (!results_done[10] || rsp_stall_cycles < 4) begin
+      @(posedge clk);
+    end
+    core_reset(6, 11);
+    rsp_hold = 1'b0;
   endtask
 
   task automatic run_apb_reset();
@@ -1459,9 +1477,13 @@ module hortator_tb;
     issue_through(pass_count - 1);
   endtask
 
-  // Covers: Blocks straddle passes at LANES = 3
+  // Covers: Blocks straddle passes at LANES = 3. The up pass is commanded
+  // only after the router's response, as the NPU sequencer does, so a block
+  // shared by both passes would never finish.
   task automatic run_lanes3();
     program_gates();
+    issue(0);
+    wait_response(0);
     issue_through(pass_count - 1);
   endtask
 
@@ -1544,12 +1566,14 @@ module hortator_tb;
     release_edges = 0;
     quiet_cycles = 0;
     res_stall_cycles = 0;
+    rsp_stall_cycles = 0;
     cmd_gap = 0;
     fill_gap = 0;
     act_gap = 0;
     res_gap = 0;
     rsp_gap = 0;
     res_hold_pass = -1;
+    rsp_hold = 1'b0;
     fill_pass = -1;
     fill_sent = 0;
     fill_row = 0;
