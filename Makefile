@@ -11,7 +11,7 @@ export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route final views ci signoff bench early check-floorplan clean FORCE
+.PHONY: synth floorplan place cts route final views ci signoff bench early check-floorplan lanes reset-x model-check clean FORCE
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -118,7 +118,19 @@ bench:
 early: $(BUILD_DIR)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb
 
-ci: bench place early check-floorplan
+# The other lane count and the four-state reset simulation run outside
+# signoff's bench.
+lanes:
+	bash tests/lanes/run.sh 3 lanes3
+	bash tests/lanes/run.sh 4 workload
+
+reset-x:
+	bash tests/reset_x/run.sh
+
+model-check:
+	python3 tests/run_model_checks.py
+
+ci: bench place early check-floorplan lanes reset-x model-check
 
 signoff: final views check-floorplan
 	signoff run $(SIGNOFF_CONFIG)

@@ -31,8 +31,9 @@ Faults in the plan
      - Every pass starts a new block. A pass's last block may be partial,
        and its idle lanes are masked in issue, gating and result packing
      - ``+test=partial`` (passes whose row count is not a multiple of
-       ``LANES``), and ``+test=lanes3`` built at ``LANES`` = 3, a router
-       pass followed by an up pass (the three-lane build is planned)
+       ``LANES``), and ``+test=lanes3``, a router pass followed by an up pass
+       at the release's three lanes (also run by ``tests/lanes/run.sh 3
+       lanes3``)
    * - 2
      - With ``rst_n`` low, an APB write raises the request and the held
        acknowledge stalls ``apb_pready`` for the whole reset. After the
@@ -79,9 +80,12 @@ Faults in the plan
      - A scale word is read only after its row's scale beat is written, and
        a step issues only when every active lane holds its column's scale
        word
-     - ``+test=workload``, with every result checked over more than eight
-       blocks so that the ring wraps, and an RTL assertion on the issue
-       rule
+     - ``+test=workload`` at four lanes (``tests/lanes/run.sh 4
+       workload``), where the block is fill-bound, with every result
+       checked over more than eight blocks so that the ring wraps, and an
+       RTL assertion on the issue rule. At the release's three lanes the
+       workload is bound by the lanes, so the scale race shows only in the
+       fill gaps of ``+test=stalls``
    * - 6
      - Each beat holds two groups of each parity, and only one parity can
        be written in a cycle while the lanes read. With two beats and a

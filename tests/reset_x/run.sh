@@ -11,7 +11,7 @@ mkdir -p "$work"
 # Icarus keeps four-state values, so every flop starts at X.
 sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 if ! iverilog -g2012 -o "$work/sim" -s reset_x_tb $sources tb/macros/*.sv \
-    tests/reset_x/icg_model.v tests/reset_x/reset_x_tb.sv > "$work/build.log" 2>&1; then
+    tests/models/ICGx2_ASAP7_75t_R.v tests/reset_x/reset_x_tb.sv > "$work/build.log" 2>&1; then
   grep -v 'sorry: constant selects' "$work/build.log" | tail -30
   echo "reset_x: build failed"
   exit 1

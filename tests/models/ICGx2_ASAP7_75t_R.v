@@ -1,3 +1,4 @@
+// Behavioural model of the kit's clock gate cell for the project's own simulations.
 module ICGx2_ASAP7_75t_R (
   output wire GCLK,
   input  wire ENA,
