@@ -272,7 +272,9 @@ APB registers
 -------------
 
 APB3 transfers take at least two wait states, because every register lives in
-the core domain and each access crosses to ``clk`` and back. ``paddr[1:0]``
+the core domain and each access crosses to ``clk`` and back. The crossing
+needs ``clk`` to run at least twice as fast as ``pclk``, which the specified
+889 ps and 10 ns meet by far. ``paddr[1:0]``
 is ignored. Reads of undefined bits return zero.
 
 .. list-table::
