@@ -40,12 +40,47 @@ module hortator_activation
     LOAD_DROP
   } load_state_t;
 
+  // PORT REGISTER
+  // act_tvalid loads only the beat register and its flag. The loader
+  // handles the beat in the next cycle, and never stalls it.
+  logic                     take;
+  logic                     beat_valid;
+  logic                     beat_last;
+  logic [ACT_WORD_BITS-1:0] beat_data;
+  logic                     beat_clock;
+
+  assign take = act_tvalid && act_tready;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_last <= act_tlast;
+  end
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (act_tready),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_data <= act_tdata;
+  end
+
+  // LOADER
   load_state_t              load_state;
   load_state_t              load_state_next;
   logic [5:0]               word_count;
+  logic [5:0]               word_count_next;
   logic [RESPONSE_BITS-1:0] load_owner;
   logic                     load_error;
-  logic                     take;
   logic                     word_write;
   logic                     last_word;
   logic                     load_start;
@@ -54,9 +89,8 @@ module hortator_activation
   logic                     vector_complete;
   logic                     data_clock;
 
-  assign take = act_tvalid && act_tready;
   assign last_word = word_count == 6'(ACT_WORDS - 1);
-  assign word_write = (load_state == LOAD_TAKE && take) || load_state == LOAD_PAD;
+  assign word_write = (load_state == LOAD_TAKE && beat_valid) || load_state == LOAD_PAD;
 
   always_comb begin
     load_state_next = load_state;
@@ -72,15 +106,15 @@ module hortator_activation
         end
       end
       LOAD_TAKE: begin
-        if (take && last_word && act_tlast) begin
+        if (beat_valid && last_word && beat_last) begin
           load_state_next = LOAD_IDLE;
           load_finish = 1'b1;
           vector_complete = 1'b1;
-        end else if (take && last_word) begin
+        end else if (beat_valid && last_word) begin
           load_state_next = LOAD_DROP;
           length_error = 1'b1;
           vector_complete = 1'b1;
-        end else if (take && act_tlast) begin
+        end else if (beat_valid && beat_last) begin
           load_state_next = LOAD_PAD;
           length_error = 1'b1;
         end
@@ -93,7 +127,7 @@ module hortator_activation
         end
       end
       LOAD_DROP: begin
-        if (take && act_tlast) begin
+        if (beat_valid && beat_last) begin
           load_state_next = LOAD_IDLE;
           load_finish = 1'b1;
         end
@@ -102,6 +136,16 @@ module hortator_activation
         load_state_next = LOAD_IDLE;
       end
     endcase
+  end
+
+  always_comb begin
+    if (load_start) begin
+      word_count_next = '0;
+    end else if (word_write) begin
+      word_count_next = word_count + 1'b1;
+    end else begin
+      word_count_next = word_count;
+    end
   end
 
   // load_done rises with the decision to write word 63, so the first step
@@ -113,7 +157,6 @@ module hortator_activation
       load_owner <= '0;
       load_error <= 1'b0;
       load_done <= 1'b0;
-      act_tready <= 1'b0;
       act_error_event <= 1'b0;
       act_end <= 1'b0;
       act_end_response <= '0;
@@ -122,7 +165,7 @@ module hortator_activation
       act_write_enable <= 1'b0;
     end else begin
       load_state <= load_state_next;
-      act_tready <= load_state_next == LOAD_TAKE || load_state_next == LOAD_DROP;
+      word_count <= word_count_next;
       act_error_event <= length_error;
       act_end <= load_finish;
       act_end_response <= load_owner;
@@ -131,11 +174,8 @@ module hortator_activation
       act_write_enable <= word_write;
 
       if (load_start) begin
-        word_count <= '0;
         load_owner <= load_response;
         load_error <= 1'b0;
-      end else if (word_write) begin
-        word_count <= word_count + 1'b1;
       end
       if (length_error) begin
         load_error <= 1'b1;
@@ -149,6 +189,21 @@ module hortator_activation
     end
   end
 
+  // PORT READY
+  // act_tready is a flop. The accept only selects between two values formed
+  // from flop state: the port closes behind a beat with act_tlast, and in
+  // a load once the words written and the beat in the register reach 64.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      act_tready <= 1'b0;
+    end else if (take) begin
+      act_tready <= !act_tlast && ((load_state_next == LOAD_TAKE && word_count_next != 6'(ACT_WORDS - 1)) || load_state_next == LOAD_DROP);
+    end else begin
+      act_tready <= load_state_next == LOAD_TAKE || load_state_next == LOAD_DROP;
+    end
+  end
+
+  // STORE PORT
   always_ff @(posedge clk) begin
     act_address <= word_write ? word_count : candidate_column;
   end
@@ -161,7 +216,7 @@ module hortator_activation
   );
 
   always_ff @(posedge data_clock) begin
-    act_write_data <= (load_state == LOAD_TAKE) ? act_tdata : '0;
+    act_write_data <= (load_state == LOAD_TAKE) ? beat_data : '0;
   end
 
   // CHECKS

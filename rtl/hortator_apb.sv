@@ -77,6 +77,7 @@ module hortator_apb (
       error <= 1'b0;
     end else begin
       ready <= 1'b0;
+      error <= 1'b0;
       case (state)
         IDLE: begin
           if (refuse) begin
@@ -94,7 +95,6 @@ module hortator_apb (
             state <= IDLE;
             apb_request <= 1'b0;
             ready <= 1'b1;
-            error <= 1'b0;
           end
         end
         REFUSE: begin
@@ -129,6 +129,6 @@ module hortator_apb (
   end
 
   assign apb_pready = ready && apb_reset_n;
-  assign apb_pslverr = error && ready && apb_reset_n;
+  assign apb_pslverr = error && apb_reset_n;
 
 endmodule

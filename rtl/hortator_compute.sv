@@ -164,39 +164,42 @@ module hortator_compute
   );
 
   // GATING
+  logic        lookup_capture;
   logic [6:0]  lookup_index;
   logic [17:0] lookup_data;
   logic        lookup_busy;
 
   hortator_gating u_gating (
-    .clk           (clk),
-    .core_reset_n  (core_reset_n),
-    .scan_en       (scan_en),
-    .score_valid   (score_valid),
-    .score         (score),
-    .score_expert  (score_expert),
-    .score_first   (score_first),
-    .score_last    (score_last),
-    .gate_shift    (gate_shift),
-    .lookup_index  (lookup_index),
-    .lookup_data   (lookup_data),
-    .top_expert    (top_expert),
-    .second_expert (second_expert),
-    .top_gate      (top_gate),
-    .second_gate   (second_gate),
-    .lookup_busy   (lookup_busy)
+    .clk            (clk),
+    .core_reset_n   (core_reset_n),
+    .scan_en        (scan_en),
+    .score_valid    (score_valid),
+    .score          (score),
+    .score_expert   (score_expert),
+    .score_first    (score_first),
+    .score_last     (score_last),
+    .gate_shift     (gate_shift),
+    .lookup_capture (lookup_capture),
+    .lookup_index   (lookup_index),
+    .lookup_data    (lookup_data),
+    .top_expert     (top_expert),
+    .second_expert  (second_expert),
+    .top_gate       (top_gate),
+    .second_gate    (second_gate),
+    .lookup_busy    (lookup_busy)
   );
 
   hortator_gate_table u_gate_table (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .write_enable (gate_write_enable),
-    .write_index  (gate_write_index),
-    .write_data   (gate_write_data),
-    .lookup_index (lookup_index),
-    .lookup_data  (lookup_data),
-    .read_index   (gate_read_index),
-    .read_data    (gate_read_data)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .write_enable   (gate_write_enable),
+    .write_index    (gate_write_index),
+    .write_data     (gate_write_data),
+    .lookup_capture (lookup_capture),
+    .lookup_index   (lookup_index),
+    .lookup_data    (lookup_data),
+    .read_index     (gate_read_index),
+    .read_data      (gate_read_data)
   );
 
   // RESULT BUFFER

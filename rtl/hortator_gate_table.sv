@@ -9,8 +9,9 @@ module hortator_gate_table (
   input  logic [17:0] write_data,
 
   // READ PORTS
+  input  logic        lookup_capture,   // samples the table for lookup_index
   input  logic [6:0]  lookup_index,
-  output logic [17:0] lookup_data,
+  output logic [17:0] lookup_data,      // valid in the cycle after the capture
   input  logic [6:0]  read_index,
   output logic [17:0] read_data
 );
@@ -40,7 +41,30 @@ module hortator_gate_table (
     assign entries[e] = value;
   end
 
-  assign lookup_data = entries[lookup_index];
+  // TWO-CYCLE LOOKUP
+  // The lookup is split after a 16:1 read in each row of 16 entries, so the
+  // capture register holds one candidate per row and the row number.
+  localparam int ROWS = 8;
+
+  logic        capture_clk;
+  logic [17:0] row_candidate [ROWS];
+  logic [2:0]  lookup_row;
+
+  clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (lookup_capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    for (int row = 0; row < ROWS; row++) begin
+      row_candidate[row] <= entries[{3'(row), lookup_index[3:0]}];
+    end
+    lookup_row <= lookup_index[6:4];
+  end
+
+  assign lookup_data = row_candidate[lookup_row];
   assign read_data = entries[read_index];
 
 endmodule

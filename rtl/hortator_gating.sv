@@ -13,6 +13,7 @@ module hortator_gating (
 
   // LOOKUP
   input  logic [4:0]  gate_shift,
+  output logic        lookup_capture,
   output logic [6:0]  lookup_index,
   input  logic [17:0] lookup_data,
 
@@ -28,20 +29,24 @@ module hortator_gating (
   logic difference_pending;
   logic index_pending;
   logic lookup_pending;
+  logic gate_pending;
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       difference_pending <= 1'b0;
       index_pending <= 1'b0;
       lookup_pending <= 1'b0;
+      gate_pending <= 1'b0;
     end else begin
       difference_pending <= score_valid & score_last;
       index_pending <= difference_pending;
       lookup_pending <= index_pending;
+      gate_pending <= lookup_pending;
     end
   end
 
-  assign lookup_busy = difference_pending | index_pending | lookup_pending;
+  assign lookup_busy = difference_pending | index_pending | lookup_pending | gate_pending;
+  assign lookup_capture = lookup_pending;
 
   // TOP-TWO TRACKER
   // A score replaces only when strictly greater, so the lower row wins ties.
@@ -106,7 +111,7 @@ module hortator_gating (
       second_expert <= '0;
       top_gate <= '0;
       second_gate <= '0;
-    end else if (lookup_pending) begin
+    end else if (gate_pending) begin
       top_expert <= top_row;
       second_expert <= second_row;
       top_gate <= lookup_data[8:0];

@@ -49,6 +49,7 @@ module hortator_prefetch
 );
 
   localparam logic [LANE_BITS-1:0] LAST_LANE = LANE_BITS'(LANES - 1);
+  localparam logic [4:0] LAST_ROW_BEAT = 5'(BEATS_PER_ROW - 1);
 
   typedef enum logic [1:0] {
     FILL_IDLE,
@@ -67,7 +68,73 @@ module hortator_prefetch
     logic                  row_last;    // row is the last of its pass
   } beat_info_t;
 
+  // SKID BUFFER
+  // fill_tvalid loads only the two beat registers and their flags. Skid A
+  // is the head that the pass counters place, and skid B takes a beat that
+  // arrives while the head waits.
+  logic                      tready;
+  logic                      take;
+  logic                      skid_a_valid;
+  logic                      skid_b_valid;
+  logic                      skid_a_last;
+  logic                      skid_b_last;
+  logic [FILL_BEAT_BITS-1:0] skid_a_data;
+  logic [FILL_BEAT_BITS-1:0] skid_b_data;
+  logic                      skid_pop;
+  logic                      skid_a_open;
+  logic                      skid_b_open;
+  logic                      skid_a_clock;
+  logic                      skid_b_clock;
+
+  assign fill_tready = tready;
+  assign take = fill_tvalid && tready;
+  assign skid_a_open = !skid_a_valid || skid_pop;
+  assign skid_b_open = skid_a_valid && !skid_pop && !skid_b_valid;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      skid_a_valid <= 1'b0;
+      skid_b_valid <= 1'b0;
+    end else begin
+      skid_a_valid <= take || skid_b_valid || !skid_a_open;
+      skid_b_valid <= skid_b_valid ? !skid_pop : take && skid_b_open;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (skid_a_open) begin
+      skid_a_last <= skid_b_valid ? skid_b_last : fill_tlast;
+    end
+    if (skid_b_open) begin
+      skid_b_last <= fill_tlast;
+    end
+  end
+
+  clock_gate u_skid_a_gate (
+    .clk         (clk),
+    .enable      (skid_a_open && (skid_b_valid || tready)),
+    .test_enable (scan_en),
+    .gated_clk   (skid_a_clock)
+  );
+
+  clock_gate u_skid_b_gate (
+    .clk         (clk),
+    .enable      (skid_b_open && tready),
+    .test_enable (scan_en),
+    .gated_clk   (skid_b_clock)
+  );
+
+  always_ff @(posedge skid_a_clock) begin
+    skid_a_data <= skid_b_valid ? skid_b_data : fill_tdata;
+  end
+
+  always_ff @(posedge skid_b_clock) begin
+    skid_b_data <= fill_tdata;
+  end
+
   // PASS BEAT COUNTING
+  // The counters place the head beat of the skid, or a padding beat after
+  // an early fill_tlast, and advance when it is dispatched.
   fill_state_t               fill_state;
   fill_state_t               fill_state_next;
   logic [ROW_COUNT_BITS-1:0] rows_left;
@@ -77,74 +144,68 @@ module hortator_prefetch
   logic [BLOCK_BITS-1:0]     row_block;
   logic [RESPONSE_BITS-1:0]  pass_response;
   logic                      pass_error;
-  logic                      tready;
-  logic                      take;
-  logic                      produce;
+  logic                      head_ready;
+  logic                      dispatch;
+  logic                      drop;
   logic                      pass_last_beat;
   logic                      pass_start;
   logic                      pass_finish;
   logic                      length_error;
-  beat_info_t                produced_info;
-  logic                      skid_a_valid;
-  logic                      skid_b_valid;
-  logic                      skid_b_valid_next;
+  beat_info_t                head_info;
 
-  assign fill_tready = tready;
-  assign take = fill_tvalid && tready;
-  assign pass_last_beat = last_row && row_beat == 5'(BEATS_PER_ROW - 1);
-  assign produce = (fill_state == FILL_TAKE && take) || (fill_state == FILL_PAD && !skid_b_valid);
+  assign head_ready = (fill_state == FILL_TAKE && skid_a_valid) || fill_state == FILL_PAD;
+  assign drop = fill_state == FILL_DROP && skid_a_valid;
+  assign skid_pop = (fill_state == FILL_TAKE && dispatch) || drop;
+  assign pass_last_beat = last_row && row_beat == LAST_ROW_BEAT;
   assign fill_pass_accept = pass_start;
 
   always_comb begin
     fill_state_next = fill_state;
-    pass_start = 1'b0;
     pass_finish = 1'b0;
     length_error = 1'b0;
     case (fill_state)
-      FILL_IDLE: begin
-        if (fill_pass_valid) begin
-          fill_state_next = FILL_TAKE;
-          pass_start = 1'b1;
-        end
-      end
       FILL_TAKE: begin
-        if (take && pass_last_beat && fill_tlast) begin
-          fill_state_next = FILL_IDLE;
+        if (dispatch && pass_last_beat && skid_a_last) begin
           pass_finish = 1'b1;
-        end else if (take && pass_last_beat) begin
+        end else if (dispatch && pass_last_beat) begin
           fill_state_next = FILL_DROP;
           length_error = 1'b1;
-        end else if (take && fill_tlast) begin
+        end else if (dispatch && skid_a_last) begin
           fill_state_next = FILL_PAD;
           length_error = 1'b1;
         end
       end
       FILL_PAD: begin
-        if (produce && pass_last_beat) begin
-          fill_state_next = FILL_IDLE;
+        if (dispatch && pass_last_beat) begin
           pass_finish = 1'b1;
         end
       end
       FILL_DROP: begin
-        if (take && fill_tlast) begin
-          fill_state_next = FILL_IDLE;
+        if (drop && skid_a_last) begin
           pass_finish = 1'b1;
         end
       end
       default: begin
-        fill_state_next = FILL_IDLE;
       end
     endcase
+
+    // the next commanded pass starts as soon as the last one ends
+    pass_start = fill_pass_valid && (fill_state == FILL_IDLE || pass_finish);
+    if (pass_start) begin
+      fill_state_next = FILL_TAKE;
+    end else if (pass_finish) begin
+      fill_state_next = FILL_IDLE;
+    end
   end
 
   always_comb begin
-    produced_info.scale = row_beat == 5'd0;
-    produced_info.zero = fill_state == FILL_PAD;
-    produced_info.block = row_block;
-    produced_info.lane = row_lane;
-    produced_info.beat = 4'(row_beat - 5'd1);
-    produced_info.block_last = row_beat == 5'(BEATS_PER_ROW - 1) && (row_lane == LAST_LANE || last_row);
-    produced_info.row_last = last_row;
+    head_info.scale = row_beat == 5'd0;
+    head_info.zero = fill_state == FILL_PAD;
+    head_info.block = row_block;
+    head_info.lane = row_lane;
+    head_info.beat = 4'(row_beat - 5'd1);
+    head_info.block_last = row_beat == LAST_ROW_BEAT && (row_lane == LAST_LANE || last_row);
+    head_info.row_last = last_row;
   end
 
   always_ff @(posedge clk) begin
@@ -157,31 +218,23 @@ module hortator_prefetch
       row_block <= '0;
       pass_response <= '0;
       pass_error <= 1'b0;
-      tready <= 1'b0;
       fill_end <= 1'b0;
       fill_end_response <= '0;
       fill_end_error <= 1'b0;
       fill_error_event <= 1'b0;
     end else begin
       fill_state <= fill_state_next;
-      tready <= (fill_state_next == FILL_TAKE && !skid_b_valid_next) || fill_state_next == FILL_DROP;
       fill_error_event <= length_error;
       fill_end <= pass_finish;
       fill_end_response <= pass_response;
       fill_end_error <= pass_error;
 
-      if (pass_start) begin
-        rows_left <= fill_pass_rows;
-        last_row <= fill_pass_rows == ROW_COUNT_BITS'(1);
-        pass_response <= fill_pass_response;
-        pass_error <= 1'b0;
-      end
       if (length_error) begin
         pass_error <= 1'b1;
       end
 
       // row position of the next beat
-      if (produce && row_beat == 5'(BEATS_PER_ROW - 1)) begin
+      if (dispatch && row_beat == LAST_ROW_BEAT) begin
         row_beat <= '0;
         rows_left <= rows_left - 1'b1;
         last_row <= rows_left == ROW_COUNT_BITS'(2);
@@ -191,70 +244,72 @@ module hortator_prefetch
         end else begin
           row_lane <= row_lane + 1'b1;
         end
-      end else if (produce) begin
+      end else if (dispatch) begin
         row_beat <= row_beat + 1'b1;
+      end
+
+      if (pass_start) begin
+        rows_left <= fill_pass_rows;
+        last_row <= fill_pass_rows == ROW_COUNT_BITS'(1);
+        pass_response <= fill_pass_response;
+        pass_error <= 1'b0;
       end
     end
   end
 
-  // SKID BUFFER
-  // Two beat registers keep fill_tready a flop output: a beat taken while
-  // the head waits goes to the second register, and tready falls after it.
-  beat_info_t                skid_a_info;
-  beat_info_t                skid_b_info;
-  logic [FILL_BEAT_BITS-1:0] skid_a_data;
-  logic [FILL_BEAT_BITS-1:0] skid_b_data;
-  logic                      dispatch;
-  logic                      skid_a_load;
-  logic                      skid_a_from_b;
-  logic                      skid_b_load;
-  logic                      skid_a_clock;
-  logic                      skid_b_clock;
+  // FILL READY
+  // tready is a flop. The accept only selects between two values formed
+  // from flop state, and a beat with fill_tlast closes the port behind it.
+  // The port also closes once the beats in the skid and the one being
+  // taken complete the pass, which only matters in its last two beats.
+  logic pass_second_last_beat;
+  logic last_kept;
+  logic room_after_take;
+  logic room_after_idle;
+  logic more_after_take;
+  logic more_after_idle;
+  logic open_after_take;
+  logic open_after_idle;
 
-  assign skid_a_from_b = dispatch && skid_b_valid;
-  assign skid_b_load = produce && skid_a_valid && !dispatch;
-  assign skid_a_load = skid_a_from_b || (produce && (!skid_a_valid || dispatch));
-  assign skid_b_valid_next = skid_b_load || (skid_b_valid && !dispatch);
+  assign pass_second_last_beat = last_row && row_beat == LAST_ROW_BEAT - 5'd1;
+  assign last_kept = (skid_b_valid && skid_b_last) || (skid_a_valid && !skid_pop && skid_a_last);
+  assign room_after_take = !skid_b_valid && skid_a_open;
+  assign room_after_idle = !skid_b_valid || skid_pop;
+
+  always_comb begin
+    case ({skid_b_valid, skid_a_valid})
+      2'b00: begin
+        more_after_idle = 1'b1;
+        more_after_take = !pass_last_beat;
+      end
+      2'b01: begin
+        more_after_idle = !pass_last_beat;
+        more_after_take = !pass_last_beat && !pass_second_last_beat;
+      end
+      default: begin
+        more_after_idle = !pass_last_beat && !pass_second_last_beat;
+        more_after_take = 1'b0;
+      end
+    endcase
+  end
+
+  assign open_after_take = !last_kept && ((fill_state == FILL_TAKE && fill_state_next == FILL_TAKE && more_after_take) || fill_state_next == FILL_DROP);
+  assign open_after_idle = !last_kept && (pass_start || (fill_state == FILL_TAKE && fill_state_next == FILL_TAKE && more_after_idle) || fill_state_next == FILL_DROP);
+
+  // Every condition after a take implies the one without, so the port
+  // pins only clear the value that holds without a take.
+  logic tready_hold;
+  logic tready_stop;
+
+  assign tready_hold = room_after_idle && open_after_idle;
+  assign tready_stop = !(room_after_take && open_after_take);
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      skid_a_valid <= 1'b0;
-      skid_b_valid <= 1'b0;
+      tready <= 1'b0;
     end else begin
-      skid_a_valid <= skid_a_load || (skid_a_valid && !dispatch);
-      skid_b_valid <= skid_b_valid_next;
+      tready <= tready_hold && !(take && (tready_stop || fill_tlast));
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (skid_a_load) begin
-      skid_a_info <= skid_a_from_b ? skid_b_info : produced_info;
-    end
-    if (skid_b_load) begin
-      skid_b_info <= produced_info;
-    end
-  end
-
-  clock_gate u_skid_a_gate (
-    .clk         (clk),
-    .enable      (skid_a_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_a_clock)
-  );
-
-  clock_gate u_skid_b_gate (
-    .clk         (clk),
-    .enable      (skid_b_load),
-    .test_enable (scan_en),
-    .gated_clk   (skid_b_clock)
-  );
-
-  always_ff @(posedge skid_a_clock) begin
-    skid_a_data <= skid_a_from_b ? skid_b_data : fill_tdata;
-  end
-
-  always_ff @(posedge skid_b_clock) begin
-    skid_b_data <= fill_tdata;
   end
 
   // DISPATCH
@@ -267,11 +322,11 @@ module hortator_prefetch
   logic                  entry_load;
   logic                  staging_load;
 
-  assign ring_distance = skid_a_info.block - candidate_block;
+  assign ring_distance = head_info.block - candidate_block;
   assign ring_open = !ring_distance[BLOCK_BITS-1];
-  assign dispatch = skid_a_valid && ring_open && (skid_a_info.scale ? staging_free : entry_free);
-  assign entry_load = dispatch && !skid_a_info.scale;
-  assign staging_load = dispatch && skid_a_info.scale;
+  assign dispatch = head_ready && ring_open && (head_info.scale ? staging_free : entry_free);
+  assign entry_load = dispatch && !head_info.scale;
+  assign staging_load = dispatch && head_info.scale;
 
   // FILL BUFFER
   logic [FILL_ENTRIES-1:0]              entry_valid;
@@ -303,7 +358,7 @@ module hortator_prefetch
   assign entry_free = !entry_valid[fill_tail] || (head_retire && fill_tail == fill_head);
 
   // group 4q+j of lane i in block B goes to bank (4q + j + 2i + B) mod 8
-  assign load_first_bank = {skid_a_info.beat[0], 2'b00} + {skid_a_info.lane, 1'b0} + skid_a_info.block[2:0];
+  assign load_first_bank = {head_info.beat[0], 2'b00} + {head_info.lane, 1'b0} + head_info.block[2:0];
 
   always_comb begin
     for (int slot = 0; slot < SLOTS_PER_BEAT; slot++) begin
@@ -338,11 +393,11 @@ module hortator_prefetch
   always_ff @(posedge clk) begin
     if (entry_load) begin
       entry_slot_bank[fill_tail] <= load_slot_bank;
-      entry_address[fill_tail] <= {skid_a_info.block[2:0], skid_a_info.beat};
-      entry_block[fill_tail] <= skid_a_info.block;
-      entry_lane[fill_tail] <= skid_a_info.lane;
-      entry_beat[fill_tail] <= skid_a_info.beat;
-      entry_block_last[fill_tail] <= skid_a_info.block_last;
+      entry_address[fill_tail] <= {head_info.block[2:0], head_info.beat};
+      entry_block[fill_tail] <= head_info.block;
+      entry_lane[fill_tail] <= head_info.lane;
+      entry_beat[fill_tail] <= head_info.beat;
+      entry_block_last[fill_tail] <= head_info.block_last;
     end
   end
 
@@ -358,7 +413,7 @@ module hortator_prefetch
     );
 
     always_ff @(posedge entry_clock) begin
-      entry_data <= skid_a_info.zero ? '0 : skid_a_data;
+      entry_data <= head_info.zero ? '0 : skid_a_data;
     end
 
     for (genvar slot = 0; slot < SLOTS_PER_BEAT; slot++) begin : g_slot
@@ -491,10 +546,10 @@ module hortator_prefetch
 
   always_ff @(posedge clk) begin
     if (staging_load) begin
-      staging_slot <= skid_a_info.block[2:0];
-      staging_lane <= skid_a_info.lane;
+      staging_slot <= head_info.block[2:0];
+      staging_lane <= head_info.lane;
       staging_word <= '0;
-      staging_row_last <= skid_a_info.row_last;
+      staging_row_last <= head_info.row_last;
     end else if (scale_write_grant) begin
       staging_word <= staging_word + 1'b1;
     end
@@ -509,14 +564,16 @@ module hortator_prefetch
 
   always_ff @(posedge staging_clock) begin
     if (staging_load) begin
-      staging_data <= skid_a_info.zero ? '0 : skid_a_data;
+      staging_data <= head_info.zero ? '0 : skid_a_data;
     end else begin
       staging_data <= staging_data >> SCALE_WORD_BITS;
     end
   end
 
   // CHECKS
-  // A step may only read groups that left the skid and the fill buffer.
+  // A step may only read groups that left the fill buffer. Within the block
+  // that the counters are placing, the beat at the counters and every later
+  // beat of that row are still unwritten.
   logic unwritten_group;
 
   always_comb begin
@@ -526,10 +583,7 @@ module hortator_prefetch
         unwritten_group = 1'b1;
       end
     end
-    if (skid_a_valid && !skid_a_info.scale && skid_a_info.block == issue_block && skid_a_info.beat == issue_column[5:2]) begin
-      unwritten_group = 1'b1;
-    end
-    if (skid_b_valid && !skid_b_info.scale && skid_b_info.block == issue_block && skid_b_info.beat == issue_column[5:2]) begin
+    if ((fill_state == FILL_TAKE || fill_state == FILL_PAD) && row_block == issue_block && (head_info.scale || head_info.beat <= issue_column[5:2])) begin
       unwritten_group = 1'b1;
     end
   end

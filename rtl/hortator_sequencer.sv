@@ -69,26 +69,45 @@ module hortator_sequencer
   localparam logic [ROW_COUNT_BITS-1:0] LANE_ROWS = ROW_COUNT_BITS'(LANES);
   localparam int CREDIT_BITS = 3;
 
-  // COMMAND DECODE
+  // COMMAND REGISTER
+  // cmd_data goes straight into flops, and the command is decoded in the next
+  // cycle. A command is accepted only while the queue and the response FIFO
+  // have room for it, so the register always empties in that cycle.
+  logic                      command_accept;
+  logic                      command_valid;
   logic [1:0]                command_kind;
   logic                      command_load;
   logic [2:0]                command_tag;
+  logic [10:0]               command_rows_minus_one;
   logic [ROW_COUNT_BITS-1:0] command_rows;
-  logic                      command_accept;
   logic                      command_rejected;
 
-  assign command_kind = cmd_data[CMD_KIND_LSB +: 2];
-  assign command_load = cmd_data[CMD_LOAD_BIT];
-  assign command_tag = cmd_data[CMD_TAG_LSB +: 3];
-  assign command_rows = (command_kind == KIND_ROUTER) ? ROW_COUNT_BITS'(ROUTER_ROWS) : {1'b0, cmd_data[CMD_ROWS_LSB +: 11]} + 12'd1;
   assign command_accept = cmd_valid && cmd_ready;
-  assign command_rejected = command_kind == KIND_RESERVED;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= command_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_kind <= cmd_data[CMD_KIND_LSB +: 2];
+    command_load <= cmd_data[CMD_LOAD_BIT];
+    command_tag <= cmd_data[CMD_TAG_LSB +: 3];
+    command_rows_minus_one <= cmd_data[CMD_ROWS_LSB +: 11];
+  end
 
   // The reserved bits of the command word are ignored.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [63:0] command_unused;
   assign command_unused = cmd_data;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  // COMMAND DECODE
+  assign command_rows = (command_kind == KIND_ROUTER) ? ROW_COUNT_BITS'(ROUTER_ROWS) : {1'b0, command_rows_minus_one} + 12'd1;
+  assign command_rejected = command_kind == KIND_RESERVED;
 
   // PASS QUEUE
   logic [1:0]                queue_valid;
@@ -102,18 +121,14 @@ module hortator_sequencer
   logic                      queue_push;
   logic                      queue_pop;
   logic                      fill_index;
+  logic                      fill_waiting;
   logic [1:0]                queue_count;
   logic [1:0]                queue_count_next;
 
   assign queue_tail = queue_valid[queue_head] ? !queue_head : queue_head;
-  assign queue_push = command_accept && !command_rejected;
+  assign queue_push = command_valid && !command_rejected;
   assign queue_count = {1'b0, queue_valid[0]} + {1'b0, queue_valid[1]};
   assign queue_count_next = queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
-
-  assign fill_index = queue_fill_taken[queue_head] ? !queue_head : queue_head;
-  assign fill_pass_valid = queue_valid[fill_index] && !queue_fill_taken[fill_index];
-  assign fill_pass_rows = queue_rows[fill_index];
-  assign fill_pass_response = queue_response[fill_index];
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -125,12 +140,12 @@ module hortator_sequencer
         queue_valid[queue_head] <= 1'b0;
         queue_head <= !queue_head;
       end
-      if (fill_pass_accept) begin
+      if (fill_pass_accept && fill_waiting) begin
         queue_fill_taken[fill_index] <= 1'b1;
       end
       if (queue_push) begin
         queue_valid[queue_tail] <= 1'b1;
-        queue_fill_taken[queue_tail] <= 1'b0;
+        queue_fill_taken[queue_tail] <= fill_pass_accept && !fill_waiting;
       end
     end
   end
@@ -151,18 +166,23 @@ module hortator_sequencer
   logic [31:0]                  response_word;
   logic [RESPONSE_BITS-1:0]     response_head;
   logic [RESPONSE_BITS-1:0]     response_tail;
-  logic [RESPONSE_BITS:0]       response_count;
+  logic [RESPONSE_BITS:0]       response_count;       // allocated and not yet sent
   logic [RESPONSE_BITS:0]       response_count_next;
   logic                         response_complete;
+  logic                         head_done_now;
   logic                         response_pop;
+  logic                         response_sent;
   logic [RESPONSE_BITS-1:0]     pass_order [RESPONSE_DEPTH];
   logic [RESPONSE_BITS-1:0]     pass_order_head;
   logic [RESPONSE_BITS-1:0]     pass_order_tail;
   logic [RESPONSE_BITS-1:0]     done_response;
 
-  assign response_complete = response_valid[response_head] && response_done[response_head] && response_fill_ended[response_head] && response_act_ended[response_head];
-  assign response_pop = response_complete && (!rsp_valid || rsp_ready);
-  assign response_count_next = response_count + {3'd0, command_accept} - {3'd0, response_pop};
+  // The head entry can go out in the cycle of its own pass_done, with the
+  // experts and gates taken from the back end.
+  assign head_done_now = pass_done && done_response == response_head;
+  assign response_complete = response_valid[response_head] && (response_done[response_head] || head_done_now) && response_fill_ended[response_head] && response_act_ended[response_head];
+  assign response_pop = response_complete && !rsp_valid;
+  assign response_count_next = response_count + {3'd0, command_valid} - {3'd0, response_sent};
   assign done_response = pass_order[pass_order_head];
 
   always_comb begin
@@ -171,10 +191,17 @@ module hortator_sequencer
     response_word[RSP_FILL_ERROR_BIT] = response_fill_error[response_head];
     response_word[RSP_ACT_ERROR_BIT] = response_act_error[response_head];
     response_word[RSP_REJECTED_BIT] = response_rejected[response_head];
-    response_word[RSP_TOP_EXPERT_LSB +: 4] = response_top_expert[response_head];
-    response_word[RSP_SECOND_EXPERT_LSB +: 4] = response_second_expert[response_head];
-    response_word[RSP_TOP_GATE_LSB +: 9] = response_top_gate[response_head];
-    response_word[RSP_SECOND_GATE_LSB +: 9] = response_second_gate[response_head];
+    if (head_done_now) begin
+      response_word[RSP_TOP_EXPERT_LSB +: 4] = pass_top_expert;
+      response_word[RSP_SECOND_EXPERT_LSB +: 4] = pass_second_expert;
+      response_word[RSP_TOP_GATE_LSB +: 9] = pass_top_gate;
+      response_word[RSP_SECOND_GATE_LSB +: 9] = pass_second_gate;
+    end else begin
+      response_word[RSP_TOP_EXPERT_LSB +: 4] = response_top_expert[response_head];
+      response_word[RSP_SECOND_EXPERT_LSB +: 4] = response_second_expert[response_head];
+      response_word[RSP_TOP_GATE_LSB +: 9] = response_top_gate[response_head];
+      response_word[RSP_SECOND_GATE_LSB +: 9] = response_second_gate[response_head];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -187,13 +214,21 @@ module hortator_sequencer
       pass_order_tail <= '0;
       cmd_ready <= 1'b0;
       rsp_valid <= 1'b0;
+      response_sent <= 1'b0;
       rejected_event <= 1'b0;
     end else begin
       response_count <= response_count_next;
-      cmd_ready <= queue_count_next != 2'd2 && response_count_next != (RESPONSE_BITS + 1)'(RESPONSE_DEPTH);
-      rejected_event <= command_accept && command_rejected;
+      rejected_event <= command_valid && command_rejected;
 
+      // A command accepted now sits in the command register in the next
+      // cycle, where it counts as held and as owed a response.
       if (command_accept) begin
+        cmd_ready <= queue_count_next == 2'd0 && response_count_next < (RESPONSE_BITS + 1)'(RESPONSE_DEPTH - 1);
+      end else begin
+        cmd_ready <= queue_count_next != 2'd2 && response_count_next != (RESPONSE_BITS + 1)'(RESPONSE_DEPTH);
+      end
+
+      if (command_valid) begin
         response_valid[response_tail] <= 1'b1;
         response_tail <= response_tail + 1'b1;
       end
@@ -204,21 +239,20 @@ module hortator_sequencer
         pass_order_head <= pass_order_head + 1'b1;
       end
 
-      // response port
+      // response output register
       if (response_pop) begin
         response_valid[response_head] <= 1'b0;
         response_head <= response_head + 1'b1;
-        rsp_valid <= 1'b1;
-      end else if (rsp_ready) begin
-        rsp_valid <= 1'b0;
       end
+      rsp_valid <= response_pop || (rsp_valid && !rsp_ready);
+      response_sent <= rsp_valid && rsp_ready;
     end
   end
 
   // Completion flags are written without reset because an entry is always
   // initialised when its command is accepted.
   always_ff @(posedge clk) begin
-    if (command_accept) begin
+    if (command_valid) begin
       response_tag[response_tail] <= command_tag;
       response_rejected[response_tail] <= command_rejected;
       response_done[response_tail] <= command_rejected;
@@ -262,6 +296,15 @@ module hortator_sequencer
       queue_response[queue_tail] <= response_tail;
     end
   end
+
+  // FILL ORDER
+  // A pass that enters an empty fill order is offered to the prefetch
+  // scheduler from the command register, a cycle before it is queued.
+  assign fill_index = queue_fill_taken[queue_head] ? !queue_head : queue_head;
+  assign fill_waiting = queue_valid[fill_index] && !queue_fill_taken[fill_index];
+  assign fill_pass_valid = fill_waiting || queue_push;
+  assign fill_pass_rows = fill_waiting ? queue_rows[fill_index] : command_rows;
+  assign fill_pass_response = fill_waiting ? queue_response[fill_index] : response_tail;
 
   // CANDIDATE STEP
   logic                      candidate_valid;
