@@ -62,6 +62,11 @@ read_slang --top $top --ignore-assertions --no-implicit-memories {*}[dict get $d
 hierarchy -check -top $top
 yosys proc
 
+# The two core reset synchronisers have equal inputs, and one of them gates
+# only the port handshakes so that the reset reaches the pins without
+# crossing the core reset's buffer tree. Keep them from being merged.
+setattr -set keep 1 {t:$adff} {t:$aldff}
+
 # Mark the wires that registers drive. Flattening joins each of them with the
 # ports it reaches, and the marked name is the one kept, so that every flop
 # ends up named after its own register.
@@ -91,7 +96,6 @@ abc -constr $constraints_file {*}$liberty_args {*}$dont_use_args \
   -script {+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c;upsize,-c;dnsize,-c}
 
 # CLEAN-UP
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
