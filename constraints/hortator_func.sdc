@@ -95,11 +95,15 @@ set_output_delay {*}$apb_outside -max 4500 [get_ports {scan_out[15]}]
 
 # RESETS
 # Both resets assert asynchronously, so they are unclocked inputs, bounded to
-# one period of their own clock and not checked for hold. The bound covers the
-# reset synchronisers and, through their clear arcs, the ready and valid
-# outputs that a reset forces low, which keep their output budget inside it.
+# one period of the clock they reach and not checked for hold. The bound
+# covers the reset synchronisers and, through their clear arcs, the ready and
+# valid outputs that a reset forces low, which keep their output budget
+# inside it. rst_n also clears the pclk-side synchroniser that marks a core
+# reset for the APB slave, and those paths end on pclk registers, so they get
+# the pclk period.
 set ::sta_preset_clear_arcs_enabled 1
-set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 889 -from [get_ports rst_n] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n] -to [get_clocks pclk]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]

@@ -24,6 +24,7 @@ set density [format %.2f [expr { min(0.70, $cell_area / $row_area + 0.20) }]]
 puts "PLACE cell area [format %.1f $cell_area] um2 over [format %.1f $row_area] um2 of rows, density target $density"
 
 global_placement -timing_driven -routability_driven -density $density
+source $flow_dir/scan_stitch.tcl
 write_db $build_dir/3_gpl.odb
 
 # PORT BUFFERS
@@ -71,6 +72,14 @@ estimate_parasitics -placement
 repair_design
 detailed_placement -max_displacement 60
 optimize_mirroring
+
+# SETUP REPAIR
+# Sizing and buffering of the paths that the netlist's wire load left short,
+# chiefly the fill write data from the east wing to the banks. Hold waits for
+# the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -skip_pin_swap
+detailed_placement -max_displacement 60
 check_placement -verbose
 set place_minutes [format %.1f [expr { ([clock seconds] - $start_time) / 60.0 }]]
 puts "PLACE runtime $place_minutes min"
