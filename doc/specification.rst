@@ -557,10 +557,15 @@ scan flops have no asynchronous reset. Datapath registers are not reset,
 and the gate table keeps its contents through a core reset.
 
 - ``cmd_ready``, ``fill_tready``, ``act_tready``, ``res_tvalid`` and
-  ``rsp_valid`` are gated with the core's asynchronously asserted reset at
-  the ports, and ``apb_pready`` with the APB reset. No transfer then
-  completes on the edge at which a reset is first seen. The path from each
-  reset port to these outputs is bounded by a maximum delay.
+  ``rsp_valid`` are gated at the ports with ``rst_n`` itself, and
+  ``apb_pready`` with the APB reset synchroniser's output. No transfer then
+  completes on the edge at which a reset is first seen. Each of the five
+  outputs comes from a flop that the synchronised core reset clears, so
+  they stay low until the core is released. The raw reset is used because
+  it reaches the north, east and south pins as wire and one gate, where a
+  synchroniser's output placed anywhere on the die missed the 489 ps left
+  after the command port's output budget by 318 ps (run r3). The path from
+  each reset port to these outputs is bounded by a maximum delay.
 - A second ``reset_sync``, clocked by ``pclk`` and cleared asynchronously
   by ``rst_n``, marks the core reset on the APB side. A reset pulse of any
   width clears it, including one shorter than a ``pclk`` period, so a

@@ -46,7 +46,7 @@ foreach name [lsort -dictionary [dict keys $scan_flops]] {
     }
     dict set paired $second 1
     dict lappend units [dict get $domain $name] [list $name $second]
-  } elseif { ![regexp {\.second_stage[^.]*$} $name] } {
+  } else {
     dict lappend units [dict get $domain $name] [list $name]
   }
 }

@@ -62,10 +62,6 @@ read_slang --top $top --ignore-assertions --no-implicit-memories {*}[dict get $d
 hierarchy -check -top $top
 yosys proc
 
-# The two core reset synchronisers have equal inputs, and one of them gates
-# only the port handshakes so that the reset reaches the pins without
-# crossing the core reset's buffer tree. Keep them from being merged.
-setattr -set keep 1 {t:$adff} {t:$aldff}
 
 # Mark the wires that registers drive. Flattening joins each of them with the
 # ports it reaches, and the marked name is the one kept, so that every flop

@@ -67,30 +67,21 @@ module hortator
   assign scan_out = '0;
 
   // HANDSHAKE OUTPUTS
-  // A second reset synchroniser gates only the five handshake outputs. It is
-  // cleared asynchronously, so no transfer completes at the edge where a
-  // reset is first seen, and its short net keeps the reset-to-port path
-  // clear of the core reset's buffer tree. Both synchronisers release at the
-  // same edge.
-  logic port_reset_n;
-
-  reset_sync u_port_reset (
-    .clk           (clk),
-    .async_reset_n (rst_n),
-    .sync_reset_n  (port_reset_n)
-  );
-
+  // The raw reset gates the five handshake outputs, so no transfer completes
+  // at the edge where a reset is first seen, and the path from the pin is
+  // wire and one gate. Each output's own flop is cleared synchronously by
+  // core_reset_n and stays low until the core is released.
   logic cmd_ready_core;
   logic rsp_valid_core;
   logic fill_tready_core;
   logic act_tready_core;
   logic res_tvalid_core;
 
-  assign cmd_ready = cmd_ready_core && port_reset_n;
-  assign rsp_valid = rsp_valid_core && port_reset_n;
-  assign fill_tready = fill_tready_core && port_reset_n;
-  assign act_tready = act_tready_core && port_reset_n;
-  assign res_tvalid = res_tvalid_core && port_reset_n;
+  assign cmd_ready = cmd_ready_core && rst_n;
+  assign rsp_valid = rsp_valid_core && rst_n;
+  assign fill_tready = fill_tready_core && rst_n;
+  assign act_tready = act_tready_core && rst_n;
+  assign res_tvalid = res_tvalid_core && rst_n;
 
   // SEQUENCER
   logic                      rejected_event;
