@@ -655,10 +655,15 @@ die is about 263 x 197 um. The notch is then 0.35 x 263 = 92 um wide and
 0.40 x 197 = 79 um high, which leaves 171 um of north edge west of the notch
 and 118 um of east edge below it.
 
-The utilization of 46% is low on purpose, for the crossbar's wiring. Both
-it and the sizes above are planned figures. The floorplan script derives
-the outline from the first synthesis's cell area, and the measured figures
-will replace these.
+The utilization of 46% is low on purpose, for the crossbar's wiring. The
+floorplan script derives the outline from the synthesized netlist's cell
+area with the same rule. The three-lane netlist of run r5 (69,871 cells,
+10,975 flops) has 10,071 um2 of cells with scan flops, so the notched core
+needs (10,071 + 157 + 13,494) / 0.46 = 51,569 um2. On the placement grid the
+die is 289.17 x 216.81 um with a 101.20 x 86.67 um notch, the notched core
+is 51,757 um2, and the starting utilization is 45.8%. That leaves 188 um of
+north edge west of the notch and 130 um of east edge below it. The bank
+channels come out at 12.4 um instead of 9 um, because the row has 188 um.
 
 Layout
 ~~~~~~
@@ -747,10 +752,10 @@ section Ports.
    * - South
      - ``act_*`` (under the activation store), ``res_*`` (under merge, at
        the east end)
-     - 518
+     - 390
      - 263 um
      - 1,369
-     - 38%
+     - 28%
    * - West and notch edges
      - none
      - 0
@@ -758,7 +763,7 @@ section Ports.
      -
      -
 
-The block has 1,251 signal pins in all. On M4 alone the fill pins would
+The block has 1,123 signal pins in all. On M4 alone the fill pins would
 fill 84% of their edge, so they use M4 and M6. The 259 activation pins take
 about 50 um of edge on one layer and about 25 um on two, against the 33 um
 width of the store above them.

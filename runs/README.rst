@@ -1,0 +1,72 @@
+Runs
+====
+
+Every run that decided something, with the figures that its own reports
+gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
+uncertainty. Before the clock tree the clocks are ideal, so the hold figure
+there only marks where hold repair will be needed. Overflow is global-route
+overflow, and DRC is the detailed router's count. Area is standard-cell area
+without taps or macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 10 9 10 9 8 7 10 21
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r1
+     - 6e063b1 scripts
+     - placement
+     - -146.8
+     - -18,206
+     - -226.4 (ideal)
+     - 0 (trial)
+     - not run
+     - 11,308
+     - `r1_first_placement.rst`_
+   * - r2
+     - draft RTL
+     - placement
+     - -195.4
+     - -4,258
+     - -226.2 (ideal)
+     - not run
+     - not run
+     - not read
+     - `r2_r3_reset_paths.rst`_
+   * - r3
+     - 42d0aab
+     - placement
+     - -317.8
+     - -12,166
+     - -225.8 (ideal)
+     - not run
+     - not run
+     - 10,571
+     - `r2_r3_reset_paths.rst`_
+   * - r5
+     - 3528e8d
+     - placement
+     - +7.3
+     - 0
+     - -226.7 (ideal)
+     - not run
+     - not run
+     - 10,627
+     - `r5_placement.rst`_
+
+.. _r1_first_placement.rst: r1_first_placement.rst
+.. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst
+.. _r5_placement.rst: r5_placement.rst
+
+Run r4 (commit 6e8c234) was stopped in global placement once r3 had shown
+that the port-gating synchroniser could not meet its bound, so it has no
+figures.
