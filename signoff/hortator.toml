@@ -15,8 +15,19 @@ sdc = ["constraints/hortator_func.sdc"]
 name = "shift"
 sdc = ["constraints/hortator_shift.sdc"]
 
+# SCAN PORTS
+# In functional mode the scan ports keep the command port's budget. The SDC
+# gives the pclk chain's ports the APB budget, which is larger.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # OTHER PORTS
-# Clocks, resets and scan ports take the interface ports' driver and load.
+# Clocks and resets take the interface ports' driver and load.
 # Shift mode has no budgets of its own, so every port there keeps at least
 # the tightest functional one.
 [[timing.port]]
