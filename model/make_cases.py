@@ -317,6 +317,12 @@ def tlast():
     run.add(Pass(model.KIND_UP, rows=2, fill_seed=0x7A00000E, fill_beats=2 * 17 + 400, note="fill_tlast far late"))
     run.add(Pass(model.KIND_UP, rows=3, fill_seed=0x7A00000F))
     run.add(Pass(model.KIND_UP, rows=2, fill_seed=0x7A000010))
+
+    # The fill runs eight blocks ahead by then, so the early fill_tlast comes
+    # on the scale beat of a block that waits for its ring slot, and the port
+    # must stay closed while that beat sits in the skid buffer.
+    run.add(Pass(model.KIND_UP, rows=256, fill_seed=0x7A000011, fill_beats=240 * 17 + 1,
+                 note="early fill_tlast on a held scale beat"))
     return run
 
 

@@ -1079,7 +1079,9 @@ module hortator_tb;
     end
   endtask
 
-  // The gap pattern changes every 500 cycles: mixed, sink-bound, source-bound.
+  // The gap pattern changes every 500 cycles: mixed, sink stopped,
+  // source-bound. The stopped sink lets the results queue in the result
+  // buffer up to the credit limit, so beats leave from every slot.
   task automatic run_stalls();
     program_gates();
     issue_through(pass_count - 1);
@@ -1096,7 +1098,7 @@ module hortator_tb;
           cmd_gap = 0;
           fill_gap = 0;
           act_gap = 0;
-          res_gap = 95;
+          res_gap = 100;
           rsp_gap = 85;
         end
         2: begin

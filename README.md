@@ -19,7 +19,7 @@ the clock tree, routing and the full sign-off run are still open.
 ## Targets and results
 
 Figures are from commit `3528e8d`: run r5 for the layout (see `runs/`) and
-the bench and mutant runs of `signoff` on that commit. "Estimate" marks
+the bench and mutant runs of `signoff` on the final commit of the bench. "Estimate" marks
 figures that rest on the SRAMs' typical-only views.
 
 | Target | Specification | Measured | Run |
@@ -30,7 +30,7 @@ figures that rest on the SRAMs' typical-only views.
 | Placed standard cells | about 52,000 planned | 73,212 (69,871 synthesized) | r5 |
 | Utilization over the notched core | 46% at the start | 45.8% at floorplan, 47.0% placed | r5 |
 | Outline | 4:3 less the NE corner (35% x 40%) | 289.17 x 216.81 um less 101.20 x 86.67 um, core 51,757 um2 | r5 |
-| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs pass; 99.3% and 99.0% (scratch run before the port registers); 27 of 30 and 18 of 20 | `signoff --only lock,design,bench,mutants` |
+| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs pass; 99.3% and 99.0% (scratch run before the port registers); 27 of 30 and 20 of 20 | `signoff --only lock,design,bench,mutants` |
 | SLVT share | at most 28% | 251 of 73,212 cells (0.3%) after placement | r5 |
 | Static IR drop | 3% a rail | not run yet | |
 | Hold, clock tree, routing, DRC, LVS | clean | not run yet | |
@@ -92,5 +92,8 @@ Open:
   smaller of the two accepted lane counts (the specification's opening
   section gives the reasons). The locked limits give 104,000 as the planned size,
   which differs from the requirement's 52,000.
-- Ten mutants survive inside the bars; the bench's record of each is in
-  `runs/mutants.rst`.
+- Three mutants survive inside the bars because they change nothing visible
+  at the ports; `runs/mutants.rst` gives the reason for each.
+- The RTL's immediate assertions are not guarded by reset, and a Verilator
+  build started from random flop values fails one of them at time 0.
+- The floorplan check does not yet trace the stitched scan chains.
