@@ -85,13 +85,14 @@ Open:
 
 - Timing is met only at placement with ideal clocks and estimated wires.
 - The clock tree, routing, GDS, the hand-off views and the whole sign-off
-  run are not built yet, so hold, IR drop, SLVT share, DRC and LVS are not
-  measured.
+  run are not built yet, so hold, IR drop, the final SLVT share, DRC and LVS
+  are not measured. Coverage joins CI at RTL freeze, which has not been
+  declared.
 - The scan shift simulation through all 16 chains is not written yet.
 - The design is about 70,000 cells against the 52,000 of the plan, at the
   smaller of the two accepted lane counts (the specification's opening
-  section gives the reasons). The locked limits give 104,000 as the planned size,
-  which differs from the requirement's 52,000.
+  section gives the reasons). The locked limits give 104,000 as the planned
+  size, which differs from the requirement's 52,000.
 - Three mutants survive inside the bars because they change nothing visible
   at the ports; `runs/mutants.rst` gives the reason for each.
 - The RTL's immediate assertions are not guarded by reset, and a Verilator
