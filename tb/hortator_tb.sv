@@ -37,6 +37,7 @@ module hortator_tb;
 
   localparam int MAX_ERRORS = 20;
   localparam int STALL_LIMIT = 30000;   // core cycles without a transfer while work is pending
+  localparam int LOAD_HOLD_LIMIT = 2000; // core cycles for a load behind a stopped result sink
 
   // PORTS
   logic clk = 1'b0;
@@ -164,7 +165,8 @@ module hortator_tb;
   int act_gap;
   int res_gap;
   int rsp_gap;
-  int res_hold_pass;                     // sink stops after this pass's first result beat
+  int res_hold_pass;                     // sink stops after res_hold_beats beats of this pass
+  int res_hold_beats;
   bit rsp_hold;                          // response sink stops
   logic [31:0] gap_state;
 
@@ -657,7 +659,7 @@ module hortator_tb;
       end
 
       // SINKS
-      if (res_hold_pass >= 0 && results_seen[res_hold_pass] >= 1) begin
+      if (res_hold_pass >= 0 && results_seen[res_hold_pass] >= res_hold_beats) begin
         res_tready <= 1'b0;
       end else begin
         res_tready <= !skip(res_gap);
@@ -1421,6 +1423,59 @@ module hortator_tb;
       apb_check_retry(entry12);
     end
 
+    // Short APB and core resets together in the request of a write, released
+    // well before the next pclk edge. The core reset clears the acknowledge,
+    // and the core raises it only for a request that it has seen rise, so the
+    // read that follows at once waits as long as one after an APB reset alone.
+    @(posedge pclk);
+    #1;
+    presetn = 1'b0;
+    #3;
+    presetn = 1'b1;
+    apb_access(1'b0, ADDR_CONTROL, 32'd0, 1'b1, read_data, error);
+    if (error) begin
+      fail("first APB access after a short APB reset ended with apb_pslverr");
+    end else begin
+      judge_read(ADDR_CONTROL, read_data);
+    end
+    waits = last_waits;
+
+    // both resets in the request of a write
+    value = gate_table_value(32'h0000_5E13, 1);
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = entry13;
+    apb_pwdata = value;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    @(posedge pclk);
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    shadow_core_reset();
+    gate_state[13] = GATE_EITHER;
+    gate_other[13] = value;
+    #3;
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    apb_access(1'b0, ADDR_CONTROL, 32'd0, 1'b1, read_data, error);
+    if (error) begin
+      fail("first APB access after short APB and core resets ended with apb_pslverr");
+    end else begin
+      judge_read(ADDR_CONTROL, read_data);
+      if (last_waits != waits) begin
+        fail($sformatf("first APB access after short APB and core resets that cut a write took %0d wait states, against %0d after an APB reset alone",
+                       last_waits, waits));
+      end
+    end
+    apb_check(entry13);
+
     issue_through(2);
   endtask
 
@@ -1466,8 +1521,33 @@ module hortator_tb;
 
   // Covers: Blocks straddle passes at LANES = 3 (partial blocks at four lanes)
   task automatic run_partial();
+    longint hold_start;
     program_gates();
+    issue_through(2);
+    wait_idle();
+
+    // Sink stopped after the router's third beat. The fourth then waits in
+    // the output register, so all six router blocks have left the result
+    // storage, and their credits with the four of an idle block cover the
+    // ten blocks of passes 3 to 5 (eight at four lanes). Pass 5 therefore
+    // issues its last step, and pass 7 loads its vector, with the sink stopped.
+    res_hold_pass = 3;
+    res_hold_beats = 3;
     issue_through(pass_count - 1);
+    while (results_seen[3] < 3) begin
+      @(posedge clk);
+    end
+    hold_start = cycle;
+    while (!act_done[7] && cycle - hold_start < LOAD_HOLD_LIMIT) begin
+      @(posedge clk);
+    end
+    if (act_done[7]) begin
+      $display("partial: vector of pass 7 taken %0d cycles after the result sink stopped", cycle - hold_start);
+    end else begin
+      fail($sformatf("vector of pass 7 not taken %0d cycles after the result sink stopped, with credits for every block before it",
+                     LOAD_HOLD_LIMIT));
+    end
+    res_hold_pass = -1;
     wait_idle();
     apb_check(ADDR_STATUS);
     apb_write(ADDR_STATUS, 32'h0000_0004);
@@ -1575,6 +1655,7 @@ module hortator_tb;
     res_gap = 0;
     rsp_gap = 0;
     res_hold_pass = -1;
+    res_hold_beats = 1;
     rsp_hold = 1'b0;
     fill_pass = -1;
     fill_sent = 0;
