@@ -58,18 +58,30 @@ foreach lib [concat $cell_libs $flop_libs $macro_libs] {
 
 # ELABORATION
 # SRAMs and kit cells are black boxes from their Liberty views above.
-read_slang --top $top --ignore-assertions --no-implicit-memories {*}[dict get $design files]
+read_slang --top $top --ignore-assertions {*}[dict get $design files]
 hierarchy -check -top $top
 yosys proc
-
 
 # Mark the wires that registers drive. Flattening joins each of them with the
 # ports it reaches, and the marked name is the one kept, so that every flop
 # ends up named after its own register.
 setattr -set register 1 {t:$*dff*} {%co:+[Q]} {w:*} %i
+flatten
+
+# MEMORIES
+# Map the unpacked arrays to flops word by word before synthesis. Its memory
+# passes would join words into wide ones, named after the first word only.
+memory_collect
+memory_map
+opt_clean
 
 # GENERIC SYNTHESIS
+# Keep the flops while synthesis runs, so that equal ones are not merged and
+# every register keeps a flop of its own. The mark then goes, so that unused
+# flops are still removed.
+setattr -set keep 1 {t:$*dff*}
 synth -flatten -top $top -nofsm -noabc -extra-map +/choices/kogge-stone.v
+setattr -unset keep {t:$_*DFF*}
 opt_clean -purge
 
 # Name every flop after the register it holds, for equivalence and for the
