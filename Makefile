@@ -28,8 +28,8 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(COMMON_IN
 PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(COMMON_INPUTS)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(COMMON_INPUTS)
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
-ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
-FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(FLOW_DIR)/final.tcl $(COMMON_INPUTS)
+ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
+FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(FLOW_DIR)/final.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/views.tcl $(COMMON_INPUTS)
 
 # CONTENT HASHES

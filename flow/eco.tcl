@@ -1,16 +1,18 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/routing.tcl
 source $flow_dir/eco_hold.tcl
+source $flow_dir/eco_cells.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_routed_stage 5_route.odb 5_route.spef
 set block [ord::get_db_block]
 set start_time [clock seconds]
 file delete $build_dir/5_eco_swaps.txt
-
-# ROUTED PARASITICS
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_route.spef
+# Each cell's width as routed, so that the ECO's new and resized cells are
+# the only ones that legalisation moves.
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [[$inst getMaster] getWidth]
 }
 set eco_report $reports_dir/eco_timing.rpt
 set stream [open $eco_report w]
@@ -91,41 +93,33 @@ foreach inst [$block getInsts] {
 puts "ECO [llength $swaps] threshold swaps, [llength $resized] other resizes"
 
 # SLEW, CAPACITANCE AND HOLD
-# Run r9's routed wires broke the slew limit at SS on pins that the
-# placement estimate had passed (an ICG enable at 458 ps against 320). Hold
-# misses that the swaps above leave need new cells: they are legalised
-# around the kept cells, drivers over the slew or capacitance limit are
-# sized and buffered on the way, and then every signal net is routed again
-# from new guides. In run r9 a reroute of only the changed nets and their
-# neighbours' nets, with the other wires kept, took as long as a full
-# route's first passes and then stopped on scan enable pins that had lost
-# their access points (DRT-1231); a route from guides alone computes access
-# as the route stage does.
-# Slew and capacitance misses alone do not start that second detailed route
-# (about 110 minutes): in run r10 they were one pin, a BUFx2 driving a
-# 175 um wire, which a faster flavour mends only halfway. They stay in the
-# report below and in the sign-off's electrical check.
+# Hold misses that the swaps leave get a delay cell each, and drivers over
+# the slew limit a larger cell on the way (flow/eco_cells.tcl). The new and
+# resized cells are legalised around the kept cells, and then every signal
+# net is routed again from new guides, which takes about as long as the
+# route stage's detailed route. Rerouting only the nets of the changed
+# cells, with the other wires kept, took as long per pass on run r10's
+# database and stopped three times on scan pins of untouched flops that
+# had lost their access points (DRT-1231, run r11), so it is not used.
+# Slew or capacitance misses alone do not start the second route; they are
+# reported below and judged by the sign-off.
 set eco_markers $route_markers
 set routed 0
 set hold_slack [worst_hold_slack]
 set electrical [electrical_violations]
 if { $hold_slack < 0 } {
-  set existing {}
-  foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
-  }
-  # The new cells and the sized drivers are judged on placement estimates:
-  # with this session's global routes, repair_design stopped on a net whose
-  # route did not reach its pins (RSZ-0074, run r10).
-  estimate_parasitics -placement
-  if { $electrical > 0 } {
-    repair_design
-    puts "ECO slew and capacitance violations $electrical before repair, [electrical_violations] after"
-  }
-  repair_hold 5 ECO
+  set resized_drivers [eco_slew_drivers]
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+  unset_dont_use $delay_cells
+  set hold_cells [eco_hold_cells $hold_margin 15]
+  set_dont_use $delay_cells
+  puts "ECO cells: [llength $hold_cells] delay cells, [llength $resized_drivers] drivers resized,\
+    worst hold slack [format %.1f [worst_hold_slack]] ps, [electrical_violations] slew and capacitance violations"
+
   set fixed {}
   foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $existing [$inst getName]] } {
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $existing [$inst getName]]
+         && [dict get $existing [$inst getName]] == [[$inst getMaster] getWidth] } {
       $inst setPlacementStatus LOCKED
       lappend fixed $inst
     }
@@ -153,13 +147,15 @@ if { $hold_slack < 0 } {
 # Without new cells, the detailed router goes on from the kept wires and
 # the markers that the route stage left. No run has needed this yet.
 if { $routed || $route_markers > 0 } {
+  set detail_start [clock seconds]
   file delete $reports_dir/eco_drc.rpt
   detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 10 -verbose 1
   if { ![file exists $reports_dir/eco_drc.rpt] } {
     close [open $reports_dir/eco_drc.rpt w]
   }
   set eco_markers [count_markers $reports_dir/eco_drc.rpt]
-  puts "ECO detailed route: $eco_markers markers, against $route_markers after the route stage"
+  puts "ECO detailed route: $eco_markers markers, against $route_markers after the route stage,\
+    [format %.1f [expr { ([clock seconds] - $detail_start) / 60.0 }]] min"
 
   write_routed_stage 5_eco.odb 5_eco.spef
   file delete $build_dir/5_eco_swaps.txt

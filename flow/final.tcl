@@ -1,8 +1,9 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/png.tcl
+source $flow_dir/routing.tcl
 
 set ::clock_tree_built 1
-load_stage 5_eco.odb
+load_routed_stage 5_eco.odb 5_eco.spef
 set block [ord::get_db_block]
 set start_time [clock seconds]
 

@@ -1,4 +1,4 @@
-# ROUTING HELPERS FOR THE ROUTE AND ECO STAGES
+# ROUTING HELPERS FOR THE ROUTE, ECO AND FINAL STAGES
 
 # LAYER ADJUSTMENTS
 # Less of M2 and M3 is offered to the global router than of the upper
@@ -43,4 +43,23 @@ proc write_routed_stage { odb_name spef_name } {
   foreach corner {ss ff} {
     read_spef -corner $corner $::build_dir/$spef_name
   }
+}
+
+# ROUTED STAGE
+# A routed stage reads its extracted parasitics before the constraints. The
+# port budgets are set against the register whose clock arrives nearest the
+# mean (at_mean_arrival), and that register and its arrival then follow the
+# extracted tree, as in the sign-off. Read after the constraints, as in run
+# r10's ECO, the budgets stood on a register chosen without wire parasitics,
+# and an input port's hold path read +0.4 ps at FF where the sign-off read
+# -1.9 ps; read first, the same database gives -1.8 ps.
+proc load_routed_stage { odb_name spef_name } {
+  read_db $::build_dir/$odb_name
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::build_dir/$spef_name
+  }
+  read_sdc constraints/hortator_func.sdc
+  apply_dont_use $::dont_use_patterns
+  set_block_wire_rc
+  set_block_routing_layers
 }
