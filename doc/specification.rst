@@ -823,16 +823,21 @@ Layers and power grid
   routes their nets again. The tree stage repairs on placement estimates
   only, and in run r9 the routed block then missed slew, hold and setup,
   which only a second detailed route could mend.
-- The ECO works on the routed database with its extracted parasitics. It
-  swaps threshold voltages for setup, which needs no new wire, then slows
-  cells on missing hold paths by one flavour (SLVT to LVT, LVT to RVT)
-  where their setup slack keeps 50 ps, and makes those swaps in a session
-  without the global router, which would take the swapped cells' wires
-  off. When hold still needs new cells, it adds them around the kept cells,
-  sizes and buffers drivers over the slew or capacitance limits on the way,
-  and routes every net again from new guides. Slew or capacitance misses
-  alone do not start that second detailed route; they are reported and
-  judged by the sign-off.
+- The ECO works on the routed database with its extracted parasitics,
+  which it reads before the constraints, so that the port budgets stand on
+  the register nearest the mean arrival of the extracted tree, as in the
+  sign-off. It swaps threshold voltages for setup, then slows cells on
+  missing hold paths by one flavour (SLVT to LVT, LVT to RVT) where their
+  setup slack keeps 50 ps. Swaps alone need no new wire, and they are made
+  in a session without the global router, which would take the swapped
+  cells' wires off.
+- Hold paths still under a 5 ps margin get a delay cell (HB1 to HB4, the
+  weakest that setup at SS allows with 15 ps to spare) in front of the
+  endpoint, and a driver over the slew limit is replaced by the smallest
+  cell of its function that keeps its loads 10% under the limit on the
+  extracted wire. These cells are legalised around the kept cells, every
+  net on a new, moved or swapped cell is routed again from new guides, and
+  all other wires stay.
 
 Static IR drop
 --------------

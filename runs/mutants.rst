@@ -11,17 +11,17 @@ Latest figures
 --------------
 
 From ``signoff run signoff/hortator.toml --only lock,design,bench,mutants``
-on the bench with the two checks below:
+on the bench of commit ``4138ff9``:
 
 ::
 
-   all      27 of 30 caught; survivors 10, 11 and 28
+   all      29 of 30 caught; survivor 11
    control  20 of 20 caught; 97 set aside and redrawn
 
 Mutant 97 (``act_chip_enable`` stuck at 1 in ``hortator_activation.sv:153``)
 was set aside by signoff's rule for a RAM's idle pins, not by a proof. The
-run before these checks caught 27 of 30 and 18 of 20, with 101 and 102
-surviving.
+bench before commit ``4138ff9`` caught 27 of 30 (survivors 10, 11 and 28),
+and the one before that 27 of 30 and 18 of 20, with 101 and 102 surviving.
 
 Survivors now caught
 --------------------
@@ -61,32 +61,63 @@ credit limit, and beats leave from every slot:
                               got 000000000000c876fff0e987ffcc3d84
    BENCH FAIL (3 errors)
 
-Survivors that stay
+**10**, ``hortator_registers.sv:81``: ``core_acknowledge`` tied to 1 in
+the hold term ``request_synced && core_acknowledge``. The acknowledge then
+follows the synchronised request one clock later and no longer waits for
+the request to rise. A core reset alone never shows this, because the
+access that it cuts ends one pclk edge later and the next access starts two
+edges after that, when the stray acknowledge has gone. With short APB and
+core resets together in the request of a write, the stray acknowledge is
+still in the synchroniser when the APB side leaves reset, and the next read
+is raised one pclk later. The ``apb_core_reset`` run now compares that
+read's wait states with those after an APB reset alone:
+
+::
+
+   BENCH FAIL at 2414.300 ns: first APB access after short APB and core resets that cut a write took 6 wait states, against 5 after an APB reset alone
+
+The check holds the design to an exact wait-state count, which is stricter
+than the interface's minimum of two. It rests on the rule that the core
+acts only on a request that it has seen rise.
+
+**28**, ``hortator_sequencer.sv:342``: ``candidate_column != 0`` inverted
+in the issue condition. Column 0 then spends a credit without a check and
+column 1 needs one more, so a block needs two credits, or one that comes
+back during its column 0. With the result sink stopped, the block that
+takes the last credit stops at column 1 for good. The ``partial`` run now
+stops the sink after the router pass's third beat. The router's six blocks
+have then returned their credits, which with the four of an idle block
+cover the ten blocks of passes 3 to 5 (eight at four lanes), so pass 5 must
+issue its last step and pass 7 must load its vector with the sink stopped.
+The RTL takes the vector 410 cycles into the stop, against a limit of
+2,000:
+
+::
+
+   BENCH FAIL at 2703.005 ns: vector of pass 7 not taken 2000 cycles after the result sink stopped, with credits for every block before it
+
+The check relies on a block's credit coming back when its beat enters the
+output register.
+
+Survivor that stays
 -------------------
 
-None of these three changes anything at the ports under legal traffic.
+**11**, ``clock_gate.sv:9``: clock pin inverted on lane 1's
+second-accumulator gate (``u_compute.g_lane[1].u_lane.u_second_gate``). The
+gate's latch then passes the enable while the clock is high, and
+``acc_second`` captures on the falling edge of the same cycle. Its enable
+and data come from flops that change only on rising edges, so in a
+zero-delay simulation it stores the same value in the same cycle, half a
+cycle early. Nothing reads it in that half cycle: its own next capture
+follows the next rising edge, and the merge's hold register loads it only in
+the ``block_done`` cycle, at least 33 cycles after the last write of the
+second accumulator. Every port comes from rising-edge flops, so no port
+differs in any cycle. The change shows only with ``scan_en`` high, which
+opens every gate and is not functional traffic. In silicon it is a
+half-cycle path, which timing analysis reports.
 
-- **10**, ``hortator_registers.sv:81``: ``core_acknowledge`` set to 1 instead
-  of 0 by the core reset. While the core is in reset the APB side refuses
-  every access without looking at the acknowledge. In the first cycle after
-  release the request is low, so the acknowledge falls, long before the
-  APB side's copy of the core reset lets it raise a request, and it raises
-  one only once the acknowledge is low. At most the first access after a
-  core reset can take a pclk cycle longer, and the contract sets only a
-  minimum number of wait states.
-- **11**, ``clock_gate.sv:9``: clock pin inverted on lane 1's
-  second-accumulator gate. The accumulator then captures on the falling
-  edge of the same cycle, with the same data in a zero-delay simulation.
-  The merge reads the second sum only after the row's last column, so the
-  result is unchanged. In silicon this is a half-cycle path that timing
-  analysis reports, not a functional change.
-- **28**, ``hortator_sequencer.sv:342``: ``candidate_column != 0``
-  inverted in the issue condition. A block then starts without a credit
-  check, and its later columns wait for a credit instead. A credit is only
-  spent at column 0, so after column 63 the count is still at least one and
-  never goes below zero. The mutant only moves the credit wait from column 0
-  to column 1, one step later, and results, order and responses are the
-  same.
-
-Not checked here: the new checks at ``LANES`` = 4, and a repeated mutants
-run to confirm the new caught counts.
+Not checked here: the new checks were tried at ``LANES`` = 4 for the
+``partial`` and ``apb_core_reset`` runs only, outside signoff, and other
+mutant seeds were not run. Each new check was seen to fail on its mutant in
+the mutants run above, and the two new ``apb_pslverr`` checks on a bench
+copy that held ``rst_n`` low through the read.
