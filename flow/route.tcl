@@ -12,7 +12,8 @@ set_route_layer_adjustments
 # GLOBAL ROUTE
 # The route is allowed to finish with overflow, so that the congestion map
 # can be drawn, and the stage stops on it below.
-file delete $reports_dir/congestion.rpt $reports_dir/route_drc.rpt
+file delete $reports_dir/congestion.rpt $reports_dir/route_drc.rpt $reports_dir/congestion_repair_design.rpt \
+  $reports_dir/congestion_repair_timing.rpt $reports_dir/congestion_repair_slew.rpt
 global_route -congestion_report_file $reports_dir/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
 write_guides $build_dir/route.guide
 write_db $build_dir/5_1_grt.odb
@@ -62,10 +63,20 @@ repair_hold 10 ROUTE
 global_route -start_incremental
 detailed_placement -max_displacement 60
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# Setup and hold repair and the new routes after them can leave nets over
+# the slew limit: in run r12, 13 pins of one BUFx5 net with 26 loads read
+# 372 ps at SS against 320. Slew and capacitance are therefore repaired a
+# second time.
+repair_design -slew_margin 15 -cap_margin 15
+global_route -start_incremental
+detailed_placement -max_displacement 60
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_slew.rpt
 check_placement -verbose
 estimate_parasitics -global_routing
 set repaired_overflow [expr { [count_markers $reports_dir/congestion_repair_design.rpt] \
-  + [count_markers $reports_dir/congestion_repair_timing.rpt] }]
+  + [count_markers $reports_dir/congestion_repair_timing.rpt] + [count_markers $reports_dir/congestion_repair_slew.rpt] }]
 puts "ROUTE repair on global-route parasitics took [format %.1f [expr { ([clock seconds] - $repair_start) / 60.0 }]] min,\
   overflow after it in $repaired_overflow gcells"
 if { $repaired_overflow > 0 } {
