@@ -819,8 +819,10 @@ Layers and power grid
   shares run r9 routed without a marker in six passes.
 - Before detailed routing, the route stage repairs slew and capacitance
   (with a 15% margin for the extracted wires), setup at SS and hold at SS
-  and FF on the global router's parasitics, legalises the changed cells and
-  routes their nets again. The tree stage repairs on placement estimates
+  and FF on the global router's parasitics, then slew and capacitance
+  again, since the setup and hold repair can leave a net over the limit
+  (run r12), and it legalises the changed cells and routes their nets
+  again after each step. The tree stage repairs on placement estimates
   only, and in run r9 the routed block then missed slew, hold and setup,
   which only a second detailed route could mend.
 - The ECO works on the routed database with its extracted parasitics,
@@ -831,13 +833,16 @@ Layers and power grid
   setup slack keeps 50 ps. Swaps alone need no new wire, and they are made
   in a session without the global router, which would take the swapped
   cells' wires off.
-- Hold paths still under a 5 ps margin get a delay cell (HB1 to HB4, the
-  weakest that setup at SS allows with 15 ps to spare) in front of the
-  endpoint, and a driver over the slew limit is replaced by the smallest
-  cell of its function that keeps its loads 10% under the limit on the
-  extracted wire. These cells are legalised around the kept cells, every
-  net on a new, moved or swapped cell is routed again from new guides, and
-  all other wires stay.
+- When the swaps leave a hold miss, each endpoint under a 5 ps margin gets
+  delay cells in front of it (HB1, taken up to HB4 while the path misses
+  and setup at SS keeps 15 ps), and a driver over the slew limit is
+  replaced by the smallest cell of its function that keeps its loads 10%
+  under the limit on the extracted wire. These cells are legalised around
+  the kept cells, and every signal net is routed again from new guides.
+  Rerouting only the changed cells' nets stopped on pins of untouched
+  flops without an access point (run r11). Slew or capacitance misses
+  alone do not start this second route, which takes about as long as the
+  route stage's.
 
 Static IR drop
 --------------

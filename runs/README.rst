@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 and r10, the final database). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11, the final database; for run r12, the repair at global route). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -113,6 +113,26 @@ without taps or macros.
      - 0 after pass 5
      - 11,463 (final)
      - `r10_make_signoff.rst`_
+   * - r11
+     - r10's route; ECO and after of 5ba1f4b
+     - final, full sign-off
+     - +4.2 (ECO report); +4.2 at sign-off
+     - 0
+     - +2.7; +2.7 at sign-off
+     - 0
+     - 0 (r10's route)
+     - 11,463 (final)
+     - `r11_eco_port_reference.rst`_
+   * - r12
+     - a76eac1 (route stage of fd6d9be)
+     - global route and its repair
+     - -2.1
+     - -12.8
+     - +1.5
+     - 0
+     - not run
+     - 11,495 (tree)
+     - `r12_synthesis_names.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst
@@ -122,6 +142,8 @@ without taps or macros.
 .. _r8_r9_spreading.rst: r8_r9_spreading.rst
 .. _r9_route_to_gds.rst: r9_route_to_gds.rst
 .. _r10_make_signoff.rst: r10_make_signoff.rst
+.. _r11_eco_port_reference.rst: r11_eco_port_reference.rst
+.. _r12_synthesis_names.rst: r12_synthesis_names.rst
 
 Run r10 first ran as a clean clone of commit d5d6943 built with ``make cts
 THREADS=3`` while run r9 routed; its route was killed (exit 137) in the
