@@ -111,8 +111,9 @@ before the ECO for changed scripts that those stages do not use.
 The first sign-off run ended FAIL, on the pending row for slack, which had
 nothing left to fail (``nothing fails under the pending row hortator:slack:
 remove the row``). With the row removed (commit fd6d9be) the run was
-repeated: SECOND_VERDICT. The
-project's own checks all passed: the layout target check (apart from the
+repeated and ended ``SIGNOFF OPEN hortator (not signed off): 26 passed;
+open: rtl, electrical``, with the same figures. The project's own checks
+all passed: the layout target check (apart from the
 cell count, which is pending), the scan shift through all 16 chains, the
 four-state reset simulation, both lane counts and the reference model.
 

@@ -7,7 +7,7 @@ hortator,core_area_um2,60527.8
 hortator,die_area_um2,62694.9
 hortator,excepted_endpoints,10808
 hortator,exceptions,15
-hortator,hold_slack_ns,-0.00189
+hortator,hold_slack_ns,0.002559
 hortator,max_delays_ns,10.889
 hortator,period_ns,0.889
 hortator,power_mw,108.707
