@@ -106,7 +106,6 @@ puts "ECO [llength $swaps] threshold swaps, [llength $resized] other resizes"
 set eco_markers $route_markers
 set routed 0
 set hold_slack [worst_hold_slack]
-set electrical [electrical_violations]
 if { $hold_slack < 0 } {
   set resized_drivers [eco_slew_drivers]
   set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
