@@ -133,6 +133,10 @@ Closed:
 
 Open (each sign-off miss is in `signoff/pending` with its figure):
 
+- No `make signoff` has run at the current commit. Its synthesis (commit
+  `a76eac1`) and route stage (commit `fd6d9be`) are newer than run r11's
+  layout, which comes from commit `a923ca7` up to the route.
+
 - Slew at SS (run r11): one pin, `place12489/A` at 375.1 ps against 320,
   at the far end of a 175 um wire from a BUFx2 on `rsp_data[12]`'s output
   path. A BUFx4 gives 280.8 ps on the same wire, but a larger cell needs
