@@ -21,6 +21,9 @@ in lanes: the ASAP7 flip-flops that have a scan twin have only an inverted
 output, which costs about one inverter per flip-flop (12,000 cells), and
 the fill crossbar, the gate table with its two read ports and the fill
 buffers are about 40,000 cells that do not scale with ``LANES``.
+The locked limits' ``cells`` of 104,000 is a ceiling at twice the
+requirements' estimate, which the sign-off's size check multiplies by 1.5;
+it is not the planned size.
 
 What is seen at the ports (port list, command and response fields, stream
 formats, registers, and the outcome where requests meet or a reset cuts
@@ -759,7 +762,11 @@ Pins
 The fill pins sit on the east edge below the notch, facing the NoC router,
 on M4 and M6. The other pins use vertical layers. All pins are at a 0.192
 um pitch, and the counts below follow from the Hortator-MOE interface,
-section Ports.
+section Ports. Along the north edge the ports run west to east as APB,
+``pclk`` and ``presetn``, scan, ``clk`` and ``rst_n``, command, response,
+so that the command and response pins stand nearest the notch, above the
+east wing where their registers sit. In name order (runs r1 to r12) those
+pins stood 90 to 170 um west of their registers.
 
 .. list-table::
    :header-rows: 1
@@ -818,7 +825,10 @@ Layers and power grid
   detailed routing stalled under the banks (runs r7 and r8). With these
   shares run r9 routed without a marker in six passes.
 - Before detailed routing, the route stage repairs slew and capacitance
-  (with a 15% margin for the extracted wires), setup at SS and hold at SS
+  (with margins of 35% on slew and 25% on capacitance for the extracted
+  wires: in run r10, extracted slew read up to 1.53 times the global-route
+  estimate on nets over 60 um, and a 15% margin left rsp_data[12]'s 175 um
+  wire at 375 ps), setup at SS and hold at SS
   and FF on the global router's parasitics, then slew and capacitance
   again, since the setup and hold repair can leave a net over the limit
   (run r12), and it legalises the changed cells and routes their nets
@@ -893,7 +903,8 @@ our own do, in CI where they are cheap.
 
 - Utilization over the notched core, pin edges (no pin on a notch edge),
   macro orientation, keep-outs, routing layers, the SLVT share, the placed
-  cell count against the planned 52,000, and the 16 scan chains traced in
+  cell count against the planned 80,000 of the opening section (10% either
+  way), and the 16 scan chains traced in
   the database against the chain report (``flow/check_floorplan.tcl``, on
   the placed database in CI and on the final one in ``make signoff``)
 - A scan shift simulation of the final netlist through all 16 chains

@@ -122,8 +122,10 @@ pass "utilization [format %.1f $utilization]% (cells, taps and macros [format %.
 
 # CELL COUNT
 # Standard cells without the physical-only taps, fillers and decaps, against
-# the plan of about 52,000. More than 10% either way is a miss.
-set planned_cells 52000
+# the planned size of about 80,000 that the specification's opening section
+# derives from the synthesis at LANES = 3 (the requirements' estimate was
+# about 52,000). More than 10% either way is a miss.
+set planned_cells 80000
 set taps 0
 set fillers 0
 set decaps 0

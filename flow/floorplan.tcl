@@ -308,16 +308,15 @@ tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_
 report_core_figures FLOORPLAN
 
 # PINS
-# Ports are spread along their stretch of edge in name order, alternating
-# between two layers. Each pin is snapped to its layer's track and to a slot
-# pitch of 0.192 um on that layer.
+# Ports are spread along their stretch of edge in the order given,
+# alternating between two layers. Each pin is snapped to its layer's track
+# and to a slot pitch of 0.192 um on that layer.
 set pin_pitch 0.192
 set pin_depth 0.2
 array set track_offset {M4 0.012 M5 0.012 M6 0.016 M7 0.016}
 array set layer_width {M4 0.024 M5 0.024 M6 0.032 M7 0.032}
 
 proc place_edge_pins { ports edge from to layers } {
-  set ports [lsort -dictionary $ports]
   set count [llength $ports]
   set step [expr { ($to - $from) / $count }]
   set index 0
@@ -347,19 +346,29 @@ proc place_edge_pins { ports edge from to layers } {
 }
 
 set corner_keepout 5.0
-set north_ports [names_of [get_ports {clk rst_n pclk presetn cmd_* rsp_* apb_* scan_*}]]
+# The north ports go west to east by where their logic sits: the APB
+# registers in the west, the command queue and the response register in the
+# east wing under the notch. In name order (run r10) the command pins stood
+# at about x = 83 um and the response pins at 154 um, while their registers
+# sat at x = 245 to 262 um, so each command and response bit crossed the
+# bank row and up to 170 um along it; rsp_data[12]'s output path had a
+# 175 um wire from a BUFx2 that read 375 ps of slew at SS once routed.
+set north_ports {}
+foreach group {apb_* {pclk presetn} scan_* {clk rst_n} cmd_* rsp_*} {
+  lappend north_ports {*}[lsort -dictionary [names_of [get_ports $group]]]
+}
 place_edge_pins $north_ports north $corner_keepout [expr { $notch_llx - $corner_keepout }] {M5 M7}
-set fill_ports [names_of [get_ports fill_*]]
+set fill_ports [lsort -dictionary [names_of [get_ports fill_*]]]
 place_edge_pins $fill_ports east $corner_keepout [expr { $notch_lly - $corner_keepout }] {M4 M6}
 
 # Activation pins sit under the store at two pins a slot, result pins under
 # merge at the east end at one pin a slot.
-set activation_ports [names_of [get_ports act_*]]
+set activation_ports [lsort -dictionary [names_of [get_ports act_*]]]
 set activation_span [expr { [llength $activation_ports] * $pin_pitch / 2.0 }]
 set activation_centre [expr { $activation_x + $activation_width / 2.0 }]
 place_edge_pins $activation_ports south [expr { $activation_centre - $activation_span / 2.0 }] \
   [expr { $activation_centre + $activation_span / 2.0 }] {M5 M7}
-set result_ports [names_of [get_ports res_*]]
+set result_ports [lsort -dictionary [names_of [get_ports res_*]]]
 set result_span [expr { [llength $result_ports] * $pin_pitch }]
 place_edge_pins $result_ports south [expr { $die_width - $corner_keepout - $result_span }] \
   [expr { $die_width - $corner_keepout }] {M5 M7}

@@ -48,12 +48,23 @@ puts "ROUTE global route done in [format %.1f [expr { ([clock seconds] - $start_
 # enables; 6 of them already after the tree in run r10), hold on the scan
 # inputs, and setup by 78.7 ps at SS after detailed routing, and each ECO
 # that adds cells costs a second detailed route. Slew and capacitance are
-# therefore repaired here with a 15% margin for the extracted wires, then
-# setup at SS and hold over SS and FF, and the moved cells are legalised and
-# their nets routed again before the guides are written.
+# therefore repaired here with a margin for the extracted wires, then setup
+# at SS and hold over SS and FF, and the moved cells are legalised and their
+# nets routed again before the guides are written.
+#
+# The margin follows run r10, whose 2,003 nets over 60 um with more than
+# 100 ps of slew read, at SS, extracted against global-route estimates, a
+# ratio of 1.08 at the median, 1.25 at the 90th percentile, 1.42 at the 99th
+# and 1.53 at most; the longer the net, the wider the spread. A margin of
+# 15% covers a ratio of 1.18 only, and rsp_data[12]'s 175 um wire (274.6 ps
+# estimated, 375.1 ps extracted) broke the 320 ps limit. A slew margin of
+# 35% covers a ratio of 1.54. Capacitance grows with the wire alone, less
+# than slew, and keeps a margin of 25%.
+set slew_margin 35
+set cap_margin 25
 set repair_start [clock seconds]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/grt_electrical_before.rpt
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement -max_displacement 60
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt
@@ -69,7 +80,7 @@ estimate_parasitics -global_routing
 # the slew limit: in run r12, 13 pins of one BUFx5 net with 26 loads read
 # 372 ps at SS against 320. Slew and capacitance are therefore repaired a
 # second time.
-repair_design -slew_margin 15 -cap_margin 15
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 global_route -start_incremental
 detailed_placement -max_displacement 60
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_slew.rpt

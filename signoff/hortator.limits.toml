@@ -95,3 +95,8 @@ max = 4
 figure = "sustained_fraction_of_peak"
 value = "bench_weights_per_cycle / (32 * bench_lanes)"
 min = 0.875
+
+# Frozen outline: the 289.17 x 216.81 um rectangle around the notched die
+[[goal]]
+figure = "die_area_um2"
+max = 62700
