@@ -12,7 +12,7 @@ export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place cts route eco final views ci signoff signoff-run own-checks bench early check-floorplan check-final scan-shift lanes reset-x reference-model clean FORCE
+.PHONY: synth floorplan gpl place cts route eco final views ci signoff signoff-run own-checks bench early check-gpl check-final single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x reference-model clean FORCE
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -25,12 +25,14 @@ SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 COMMON_INPUTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/png.tcl $(SDC_FILES)
 SYNTH_INPUTS := design.json $(RTL_FILES) $(FLOW_DIR)/synth.tcl
 FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(COMMON_INPUTS)
-PLACE_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan_stitch.tcl $(COMMON_INPUTS)
+GPL_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(COMMON_INPUTS)
+PLACE_INPUTS := $(BUILD_DIR)/3_gpl.odb $(FLOW_DIR)/place.tcl $(COMMON_INPUTS)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(COMMON_INPUTS)
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
 FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(FLOW_DIR)/final.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
-VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/views.tcl $(COMMON_INPUTS)
+VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/view_corner.tcl \
+  $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff_figures.tcl $(FLOW_DIR)/check_handoff_sdc.tcl $(COMMON_INPUTS)
 
 # CONTENT HASHES
 # A stage depends on its hash file, which is rewritten only when the sha256 of
@@ -48,6 +50,9 @@ $(HASH_DIR)/synth.sha256: $(SYNTH_INPUTS) FORCE
 
 $(HASH_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call stage_hash,$(FLOORPLAN_INPUTS),threads $(THREADS))
+
+$(HASH_DIR)/gpl.sha256: $(GPL_INPUTS) FORCE
+	$(call stage_hash,$(GPL_INPUTS),threads $(THREADS))
 
 $(HASH_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
 	$(call stage_hash,$(PLACE_INPUTS),threads $(THREADS))
@@ -70,6 +75,7 @@ $(HASH_DIR)/views.sha256: $(VIEWS_INPUTS) FORCE
 # STAGES
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
+gpl: $(BUILD_DIR)/3_gpl.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
@@ -83,6 +89,10 @@ $(BUILD_DIR)/1_synth.v: $(HASH_DIR)/synth.sha256
 $(BUILD_DIR)/2_floorplan.odb: $(HASH_DIR)/floorplan.sha256
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) $(FLOW_DIR)/floorplan.tcl | tee $(LOG_DIR)/2_floorplan.log
+
+$(BUILD_DIR)/3_gpl.odb: $(HASH_DIR)/gpl.sha256
+	@mkdir -p $(LOG_DIR)
+	$(OPENROAD) $(FLOW_DIR)/global_place.tcl | tee $(LOG_DIR)/3_gpl.log
 
 $(BUILD_DIR)/3_place.odb: $(HASH_DIR)/place.sha256
 	@mkdir -p $(LOG_DIR)
@@ -109,8 +119,12 @@ $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(HASH_DIR)/final.sha256
 
 # HAND-OFF VIEWS
 # One session a corner, because a session with both corners loaded writes
-# the slow clock-to-output into the fast view.
-VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _func.sdc _shift.sdc _ss.lib _ff.lib _ss.spef _ff.spef)
+# the slow clock-to-output into the fast view. Each mode's SDC is written
+# for each corner with the port budgets' reference registers resolved, and
+# read back in a session without the sign-off's helper, which must give the
+# same slacks.
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.gds .lef .v _ss.lib _ff.lib _ss.spef _ff.spef \
+  _func_ss.sdc _func_ff.sdc _shift_ss.sdc _shift_ff.sdc)
 
 views: $(VIEWS)
 
@@ -119,14 +133,32 @@ $(VIEWS) &: $(HASH_DIR)/views.sha256
 	cp $(BUILD_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
 	VIEW_CORNER=ss $(OPENROAD) $(FLOW_DIR)/views.tcl | tee $(LOG_DIR)/7_views_ss.log
 	VIEW_CORNER=ff $(OPENROAD) $(FLOW_DIR)/views.tcl | tee $(LOG_DIR)/7_views_ff.log
+	for corner in ss ff; do for mode in func shift; do \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) $(FLOW_DIR)/handoff_sdc.tcl | tee $(LOG_DIR)/7_sdc_$${mode}_$$corner.log; \
+	  VIEW_CORNER=$$corner VIEW_MODE=$$mode $(OPENROAD) $(FLOW_DIR)/check_handoff_sdc.tcl | tee -a $(LOG_DIR)/7_sdc_$${mode}_$$corner.log; \
+	done; done
 	@for view in $(VIEWS); do test -s $$view || { echo "views: $$view was not written" >&2; exit 1; }; done
 
 # CHECKS
-check-floorplan: $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/check_floorplan.tcl
-	$(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(LOG_DIR)/check_floorplan.log
+# CI judges the database from global placement, before legalisation;
+# make signoff judges the final one.
+check-gpl: $(BUILD_DIR)/3_gpl.odb $(FLOW_DIR)/check_floorplan.tcl
+	CHECK_DB=$(BUILD_DIR)/3_gpl.odb CHECK_GLOBAL=1 $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(LOG_DIR)/check_gpl.log
 
 check-final: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/check_floorplan.tcl
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(LOG_DIR)/check_final.log
+
+single-cycle: $(BUILD_DIR)/3_gpl.odb $(FLOW_DIR)/check_single_cycle.tcl
+	CHECK_DB=$(BUILD_DIR)/3_gpl.odb $(OPENROAD) $(FLOW_DIR)/check_single_cycle.tcl | tee $(LOG_DIR)/single_cycle_gpl.log
+
+single-cycle-final: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/check_single_cycle.tcl
+	CHECK_DB=$(BUILD_DIR)/6_final.odb CHECK_SPEF=$(BUILD_DIR)/6_final.spef $(OPENROAD) $(FLOW_DIR)/check_single_cycle.tcl \
+	  | tee $(LOG_DIR)/single_cycle_final.log
+
+# The single-cycle check must fail on a netlist from RTL with a register
+# added in each path class.
+single-cycle-test: $(BUILD_DIR)/1_synth.v
+	bash tests/single_cycle/run.sh $(BUILD_DIR)/1_synth.v build/single_cycle_test
 
 scan-shift: $(BUILD_DIR)/6_final.odb
 	bash tests/scan/run.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/reports/scan_chains.txt
@@ -134,8 +166,8 @@ scan-shift: $(BUILD_DIR)/6_final.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
-early: $(BUILD_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb
+early: $(BUILD_DIR)/3_gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_gpl.odb
 
 # The other lane count and the four-state reset simulation run outside
 # signoff's bench.
@@ -149,14 +181,15 @@ reset-x:
 reference-model:
 	python3 tests/run_reference_model_tests.py
 
-ci: bench place early check-floorplan lanes reset-x reference-model
+# CI stops the flow at global placement.
+ci: bench gpl early check-gpl single-cycle single-cycle-test lanes reset-x reference-model
 
 # FULL SIGN-OFF
 # Every stage to the final database, then the views, the whole signoff run
 # with its figures recorded in runs/signoff.csv, and the project's own
 # checks side by side. Each part runs even when another fails, and make
 # names the ones that failed.
-OWN_CHECKS := check-final scan-shift reset-x lanes reference-model
+OWN_CHECKS := check-final single-cycle-final scan-shift reset-x lanes reference-model
 
 signoff-run: final
 	signoff run $(SIGNOFF_CONFIG) --record

@@ -1,9 +1,15 @@
+# CHECK_DB names the database (default: the placed one). CHECK_GLOBAL = 1
+# marks a database from global placement, before legalisation, on which
+# cells may still overlap macros: the keep-outs are then counted and
+# printed, not judged (CI stops its flow there; make signoff judges them on
+# the final database).
 set database $::env(BUILD_DIR)/3_place.odb
 if { [info exists ::env(CHECK_DB)] } {
   set database $::env(CHECK_DB)
 }
+set global_only [expr { [info exists ::env(CHECK_GLOBAL)] && $::env(CHECK_GLOBAL) eq "1" }]
 read_db $database
-puts "CHECK $database"
+puts "CHECK $database[expr { $global_only ? " (global placement, before legalisation)" : "" }]"
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -259,14 +265,16 @@ foreach cell $cells {
   foreach keepout $keepouts {
     lassign $keepout name xmin ymin xmax ymax
     if { [$box xMin] < $xmax && $xmin < [$box xMax] && [$box yMin] < $ymax && $ymin < [$box yMax] } {
-      if { $intruders < 10 } {
+      if { $intruders < 10 && !$global_only } {
         fail "cell [$cell getName] lies in the keep-out of $name"
       }
       incr intruders
     }
   }
 }
-if { $intruders == 0 } {
+if { $global_only } {
+  puts "CHECK not judged: $intruders cells over the [llength $keepouts] macro keep-outs before legalisation"
+} elseif { $intruders == 0 } {
   pass "no cell in the [llength $keepouts] macro keep-outs"
 } elseif { $intruders > 10 } {
   fail "[expr { $intruders - 10 }] more cells in macro keep-outs"

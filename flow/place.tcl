@@ -1,33 +1,9 @@
 source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/png.tcl
 
-load_stage 2_floorplan.odb
-set start_time [clock seconds]
-
-# GLOBAL PLACEMENT
-# The density target sits 0.10 above the cells' share of the free rows. At
-# 0.20 above (run r7) the logic packed into the middle of the block, with
-# the south corners and the east wing empty, and detailed routing of the
-# crossbar strip under the banks still had 5,472 markers after three passes.
+load_stage 3_gpl.odb
 set block [ord::get_db_block]
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr { $row_area + [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]] }]
-}
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if { ![$master isBlock] } {
-    set cell_area [expr { $cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]] }]
-  }
-}
-set density [format %.2f [expr { min(0.70, $cell_area / $row_area + 0.10) }]]
-puts "PLACE cell area [format %.1f $cell_area] um2 over [format %.1f $row_area] um2 of rows, density target $density"
-
-global_placement -timing_driven -routability_driven -density $density
-source $flow_dir/scan_stitch.tcl
-write_db $build_dir/3_gpl.odb
+set start_time [clock seconds]
 
 # PORT BUFFERS
 # The SDC holds scan_en at 0, and buffer_ports and repair_design leave a
@@ -102,25 +78,8 @@ tee -file $reports_dir/place_cells.rpt -quiet {report_cell_usage -verbose}
 report_core_figures PLACE
 
 # SUPPLY CONNECTIONS
-# Repair and port buffers join the grid here, and a cell left off either
-# supply stops the flow.
-global_connect
-set unconnected 0
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set type [[$iterm getMTerm] getSigType]
-    if { ($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL" } {
-      puts "PLACE unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
-      incr unconnected
-    }
-  }
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
-if { $unconnected > 0 } {
-  puts "PLACE error: $unconnected supply pins are unconnected"
-  exit 1
-}
+# Repair and port buffers join the grid here.
+check_supply_connections PLACE
 
 write_db $build_dir/3_place.odb
 save_layout_image $reports_dir/place.png false

@@ -158,3 +158,26 @@ proc repair_hold { margin stage } {
   }
   set_dont_use $delay_cells
 }
+
+# SUPPLY CONNECTIONS
+# Every cell joins the grid, and a cell left off either supply stops the
+# flow.
+proc check_supply_connections { stage } {
+  global_connect
+  set unconnected 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if { ($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL" } {
+        puts "$stage unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr unconnected
+      }
+    }
+  }
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+  if { $unconnected > 0 } {
+    puts "$stage error: $unconnected supply pins are unconnected"
+    exit 1
+  }
+}

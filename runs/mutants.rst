@@ -10,13 +10,18 @@ unused reads, word order or scan mode is set aside by its rule and redrawn.
 Latest figures
 --------------
 
-From ``signoff run signoff/hortator.toml --only lock,design,bench,mutants``
-on the bench of commit ``4138ff9``:
+From ``signoff run signoff/hortator.toml -j 4 --only
+lock,design,bench,mutants,coverage`` on commit ``52b2be0``, whose bench and
+RTL are those of commit ``4138ff9``:
 
 ::
 
    all      29 of 30 caught; survivor 11
    control  20 of 20 caught; 97 set aside and redrawn
+
+The same run passed lock, design, bench (10 of 10 runs) and coverage. An
+earlier run on the bench of commit ``4138ff9``, without coverage, gave the
+same counts.
 
 Mutant 97 (``act_chip_enable`` stuck at 1 in ``hortator_activation.sv:153``)
 was set aside by signoff's rule for a RAM's idle pins, not by a proof. The
@@ -116,8 +121,65 @@ differs in any cycle. The change shows only with ``scan_en`` high, which
 opens every gate and is not functional traffic. In silicon it is a
 half-cycle path, which timing analysis reports.
 
+A lockstep comparison bears this out. The mutated design of the run above,
+with mutant 11 switched on, and the unmutated RTL were driven side by side
+by the bench, outside signoff, and every output port of the two was compared
+0.2 ns after each edge of ``clk`` and 1 ns after each rising edge of
+``pclk``. No port differed in any of the ten runs from a start of zeros, nor
+in the ``workload``, ``stalls``, ``core_reset`` and ``lanes3`` runs from the
+bench's random start. The same comparison in the ``tlast`` run finds 157
+differences for mutant 0 and 7,790 for mutant 1, both of which the bench
+catches.
+
+Tried against it, and not in the bench: an edge check on the lane
+accumulators. For every lane of ``LANES``, it flags ``acc_top`` or
+``acc_second`` changing in a time step in which ``clk`` is not high or did
+not rise, as a ``BENCH FAIL`` line. On a copy of the RTL that inverts the
+clock of lane 1's second-accumulator gate, built outside signoff with the
+bench and the check, every run tried failed at the falling edges of ``clk``,
+and only ``acc_second`` of lane 1 was reported:
+
+::
+
+   BENCH FAIL at 47444.152 ns: acc_second of lane 1 changed without a rising edge of clk
+   BENCH FAIL (21 errors)
+
+(``workload``; ``stalls``, ``partial`` and ``lanes3`` first failed at
+2085.594, 1150.366 and 1074.801 ns). With the check in the bench and the RTL
+unchanged, all ten runs of signoff's bench check passed. The check cannot
+stay in the bench, because it reads the design's internal nets:
+
+- signoff's design check rejects a bench that reaches inside the design
+  (signoff's help, section function, part design). The trial run of
+  ``signoff run signoff/hortator.toml -j 4 --only lock,design,bench,mutants``
+  failed it at both references (``bench/inside``).
+- The mutants check builds the bench against Yosys's flattened and mutated
+  design, which has no hierarchy and keeps no net named ``acc_top`` or
+  ``acc_second``. In the same trial run the bench did not build there
+  (``Can't find definition of 'u_compute' in dotted scope/variable:
+  'dut.u_compute'``), so the mutants check could not run. The gate-level
+  runs simulate each netlist as one flat module, which has no such
+  hierarchy either.
+- No define tells the bench's RTL build from the mutant and gate-level
+  builds: every build gets ``FUNCTIONAL``, ``UNIT_DELAY`` and the design's
+  own defines, and the design check reads the bench after the preprocessor
+  with the same defines. A guard would either leave the references in
+  every build or leave the check out of every signoff run.
+
+A port-level test with ``scan_en`` raised around a block's last cycle could
+show the early capture in the merged result, but ``scan_en`` opens every
+gate of the block, so the gate table, the fill buffer and the result
+buffer would load their inputs too, and the specification gives no
+functional behaviour for that mode. On the scan-inserted netlist the same
+input shifts the chains, so such a test could not pass the gate-level
+simulation. It was not written. The mutant remains a survivor within the
+bar of 26 of 30.
+
 Not checked here: the new checks were tried at ``LANES`` = 4 for the
 ``partial`` and ``apb_core_reset`` runs only, outside signoff, and other
 mutant seeds were not run. Each new check was seen to fail on its mutant in
 the mutants run above, and the two new ``apb_pslverr`` checks on a bench
-copy that held ``rst_n`` low through the read.
+copy that held ``rst_n`` low through the read. The lockstep comparison and
+the edge check on the RTL copy ran at ``LANES`` = 3 only, and the RTL copy
+inverts the gate's clock in the source rather than through Yosys. The
+gate-level simulation was not run, since the bench is unchanged.
