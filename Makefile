@@ -12,7 +12,7 @@ export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan gpl place cts route eco final views ci signoff signoff-run own-checks bench early check-gpl check-final single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x reference-model clean FORCE
+.PHONY: synth floorplan gpl place cts route eco final views picture ci signoff signoff-run own-checks bench early check-gpl check-final single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x reference-model clean FORCE
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -201,8 +201,11 @@ own-checks: final
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+picture: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/layout_picture.tcl
+	$(OPENROAD) $(FLOW_DIR)/layout_picture.tcl | tee $(LOG_DIR)/picture.log
+
 signoff: final
-	$(MAKE) --no-print-directory -k -j3 views signoff-run own-checks
+	$(MAKE) --no-print-directory -k -j3 views signoff-run own-checks picture
 
 clean:
 	rm -rf $(BUILD_DIR) $(VIEWS_DIR)

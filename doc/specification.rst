@@ -763,10 +763,13 @@ The fill pins sit on the east edge below the notch, facing the NoC router,
 on M4 and M6. The other pins use vertical layers. All pins are at a 0.192
 um pitch, and the counts below follow from the Hortator-MOE interface,
 section Ports. Along the north edge the ports run west to east as APB,
-``pclk`` and ``presetn``, scan, ``clk`` and ``rst_n``, command, response,
+``pclk`` and ``presetn``, scan, ``clk``, command, response and ``rst_n``,
 so that the command and response pins stand nearest the notch, above the
 east wing where their registers sit. In name order (runs r1 to r12) those
-pins stood 90 to 170 um west of their registers.
+pins stood 90 to 170 um west of their registers. ``rst_n`` forces
+``cmd_ready``, ``rsp_valid`` and ``fill_tready`` low through logic in the
+east wing, so it stands at the east end too: from the middle of the edge
+(run r13a) those paths missed their bound by up to 25 ps after placement.
 
 .. list-table::
    :header-rows: 1
@@ -906,7 +909,26 @@ our own do, in CI where they are cheap.
   cell count against the planned 80,000 of the opening section (10% either
   way), and the 16 scan chains traced in
   the database against the chain report (``flow/check_floorplan.tcl``, on
-  the placed database in CI and on the final one in ``make signoff``)
+  the global placement in CI and on the final database in ``make
+  signoff``). Before legalisation some cells still overlap the macros'
+  keep-outs, so in CI the keep-outs are counted and printed, not judged.
+- The two single-cycle paths (``flow/check_single_cycle.tcl``): every lane
+  operand register is reached from the weight banks' read-data pins through
+  combinational logic only, so that the bank read is timed as one cycle
+  from the SRAM clock, and every INT32 accumulator register's D input
+  depends on its own output with no register between. It prints each
+  class's register count and worst setup slack at SS, on the global
+  placement in CI and on the final database with its extracted parasitics
+  in ``make signoff``. In CI it must also fail on a netlist synthesized
+  from the RTL with ``tests/cases/single_cycle_broken.patch`` applied (a
+  register between the banks and the lane operands, and one in the
+  accumulators' feedback), and pass on the unpatched netlist
+  (``tests/single_cycle/run.sh``).
+- The hand-off SDC of each mode and corner, read in a session without the
+  sign-off's helper, gives the same worst setup and hold slacks (overall,
+  from the inputs, to the outputs) as the block's SDC
+  (``flow/check_handoff_sdc.tcl``, in ``make views``). With the clock
+  budgets' reference moved to another register it fails.
 - A scan shift simulation of the final netlist through all 16 chains
   (``tests/scan/run.sh``)
 - A four-state reset simulation (Icarus) with no unknown control output
@@ -927,4 +949,5 @@ reason from a report, a review or a failing test.
 
 The outline is the one measured at the first placement (run r5), a die of
 289.17 x 216.81 um less a notch of 101.20 x 86.67 um, with a notched core of
-51,757 um2. The locked limits do not carry the outline yet.
+51,757 um2. The locked limits carry it as a goal: a die area of at most
+62,700 um2, the 289.17 x 216.81 um rectangle around the notched die.

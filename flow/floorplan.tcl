@@ -353,8 +353,12 @@ set corner_keepout 5.0
 # sat at x = 245 to 262 um, so each command and response bit crossed the
 # bank row and up to 170 um along it; rsp_data[12]'s output path had a
 # 175 um wire from a BUFx2 that read 375 ps of slew at SS once routed.
+# rst_n comes last, at the east end: it forces cmd_ready, rsp_valid and
+# fill_tready low through the east wing's logic within one period less the
+# output budget, and from the middle of the edge (run r13a) those paths
+# missed by 25.0, 20.6 and 10.2 ps after placement.
 set north_ports {}
-foreach group {apb_* {pclk presetn} scan_* {clk rst_n} cmd_* rsp_*} {
+foreach group {apb_* {pclk presetn} scan_* clk cmd_* rsp_* rst_n} {
   lappend north_ports {*}[lsort -dictionary [names_of [get_ports $group]]]
 }
 place_edge_pins $north_ports north $corner_keepout [expr { $notch_llx - $corner_keepout }] {M5 M7}
