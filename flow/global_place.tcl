@@ -29,5 +29,5 @@ source $flow_dir/scan_stitch.tcl
 set gpl_minutes [format %.1f [expr { ([clock seconds] - $start_time) / 60.0 }]]
 puts "GLOBAL PLACE runtime $gpl_minutes min"
 report_core_figures "GLOBAL PLACE"
-check_supply_connections "GLOBAL PLACE"
+check_supply_connections "GLOBAL PLACE" 0
 write_db $build_dir/3_gpl.odb

@@ -161,8 +161,10 @@ proc repair_hold { margin stage } {
 
 # SUPPLY CONNECTIONS
 # Every cell joins the grid, and a cell left off either supply stops the
-# flow.
-proc check_supply_connections { stage } {
+# flow. The grid's connectivity is checked on a legal placement only: after
+# global placement the cells sit off their rows, and their rail shapes do
+# not touch the grid yet.
+proc check_supply_connections { stage { legal 1 } } {
   global_connect
   set unconnected 0
   foreach inst [[ord::get_db_block] getInsts] {
@@ -174,8 +176,10 @@ proc check_supply_connections { stage } {
       }
     }
   }
-  check_power_grid -net VDD
-  check_power_grid -net VSS
+  if { $legal } {
+    check_power_grid -net VDD
+    check_power_grid -net VSS
+  }
   if { $unconnected > 0 } {
     puts "$stage error: $unconnected supply pins are unconnected"
     exit 1
