@@ -3,55 +3,102 @@ Hortator-MOE integration notes
 
 Hortator-MOE is delivered as one flat ASAP7 hard block, ``hortator``, and
 the NPU places two instances of it. These notes give what the chip team
-needs to place, connect and time it. Its behaviour at the ports is given in
-the Hortator-MOE interface, and its design in the Hortator-MOE
-specification.
+needs to place, connect, power and time it. Its behaviour at the ports is
+given in the Hortator-MOE interface, and its design in the Hortator-MOE
+specification. Figures name the run that made them; the runs are listed in
+the runs table of the repository (``runs/README.rst``).
 
-Outline and pins
-----------------
+Outline, orientation and keep-outs
+----------------------------------
 
 The outline is a 4:3 rectangle less its northeast corner, where the NPU
-floorplan puts the NoC router. The notch is 35% of the width by 40% of the
-height. The die is 289.17 x 216.81 um with a notch of 101.20 x 86.67 um,
-fixed at RTL freeze (Hortator-MOE specification, section RTL freeze), and
-the LEF view carries the exact figures.
+floorplan puts the NoC router. It was fixed at RTL freeze (Hortator-MOE
+specification, section RTL freeze), and the LEF view carries it exactly.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 40 34
+   :widths: 40 60
+
+   * - Figure
+     - Value (um, block coordinates)
+   * - Die polygon
+     - (0, 0), (289.170, 0), (289.170, 130.140), (187.974, 130.140),
+       (187.974, 216.810), (0, 216.810)
+   * - Bounding box
+     - 289.170 x 216.810, 62,695 um2
+   * - Notch (northeast, outside the block)
+     - 101.196 x 86.670, from (187.974, 130.140) to (289.170, 216.810)
+   * - Die area as drawn
+     - 53,924 um2
+   * - Core
+     - 2.16 inside the outline on every side, 51,757 um2 after the notch
+   * - Rows
+     - ASAP7 7.5-track rows of 0.270, site 0.054; 803 rows in the height
+
+Orientation. The block was built and signed off in R0. Its pins are on the
+north, east and south edges, on layers whose preferred direction crosses
+the edge (M5 and M7 on the north and south edges, M4 and M6 on the east
+edge). R0 and MY (mirrored about the vertical axis, which puts the notch
+and the fill pins on the west, for an engine on the other side of the
+router) keep the layers' directions; so do MX and R180, which put the
+north pins on the south edge. The 90-degree orientations turn every pin
+off its layer's direction and are not allowed. A mirrored copy keeps its
+pins on the top's tracks only if its origin is placed for it (the pins sit
+on the block's own M4 to M7 tracks at offsets of 0.012 and 0.016 um); no
+mirrored placement was built or checked here.
+
+Keep-outs. The abstract LEF obstructs M1 to M7 over the whole block: the
+top routes no signal and places no cell over it. M8 and M9 are free over
+the block for the top's power straps, and no shape of the block is above
+M7. The notch is outside the block and holds nothing of it. The top's
+cells may abut the outline; the block's own cells keep 2.16 um inside it.
+
+Pins
+----
+
+All signal pins are at a slot pitch of 0.192 um on their layer, 0.2 um
+deep from the edge, and alternate between the two layers of their edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 16 24
 
    * - Edge
-     - Ports
+     - Ports, west to east or south to north
+     - Layers
      - Neighbour
    * - North, west of the notch
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``, ``cmd_*``, ``rsp_*``,
-       ``apb_*``, ``scan_*``
+     - ``apb_*`` (x = 5.4 to 70.7), ``pclk``, ``presetn``, ``scan_*``
+       (73.2 to 99.3), ``clk`` (100.0), ``cmd_*`` (101.0 to 154.0),
+       ``rsp_*`` (154.8 to 181.8), ``rst_n`` (182.6)
+     - M5, M7
      - NPU sequencer and APB
    * - East, below the notch
-     - ``fill_*`` on M4 and M6
+     - ``fill_*``, in name order
+     - M4, M6
      - NoC router
    * - South
-     - ``act_*`` near the middle, ``res_*`` at the east end
+     - ``act_*`` under the activation store, ``res_*`` at the east end
+     - M5, M7
      - Vector unit, which abuts
    * - West and the notch edges
-     - None
+     - none
+     -
      -
 
-Pins are at a 0.192 um pitch. The notch holds no cells, pins or block
-wiring.
+The north order follows the logic: the APB registers sit in the west, the
+command queue and the response register in the east wing under the notch
+(runs r13a and r13, ``runs/r13a_pin_order.rst``).
 
-Clocks and constraints
-----------------------
-
-``clk`` runs at 889 ps and ``pclk`` at 10 ns, and the two are asynchronous.
-In scan shift both run at 100 MHz with ``scan_en`` high. ``scan_en`` is
-static and must be low in functional operation. The block generates no
-clocks, and its clock gates are internal. Periods and uncertainties by mode
-are listed in the Hortator-MOE specification, section Clocks, resets and
-modes.
+Port budgets
+------------
 
 Each interface has a budget at the block's ports, which is the input or
-output delay in the block's SDC. The rest of the cycle belongs to the top.
+output delay in the block's SDC; the rest of the cycle belongs to the top.
+Budgets count from the clock's arrival at one reference register, the
+register nearest the mean arrival of that clock's tree on the final
+layout. The hand-off SDC names that register and the latency that it
+carries (below).
 
 .. list-table::
    :header-rows: 1
@@ -69,23 +116,34 @@ output delay in the block's SDC. The rest of the cycle belongs to the top.
      - ``act_*``, ``res_*``
      - ``clk``
      - 355 ps (the vector unit abuts)
-   * - Command, response
-     - ``cmd_*``, ``rsp_*``
+   * - Command, response, scan on ``clk``
+     - ``cmd_*``, ``rsp_*``, ``scan_in[0]`` to ``[14]``,
+       ``scan_out[0]`` to ``[14]``
      - ``clk``
      - 400 ps
-   * - APB
-     - ``apb_*``
+   * - APB, scan on ``pclk``
+     - ``apb_*``, ``scan_in[15]``, ``scan_out[15]``
      - ``pclk``
      - 4.5 ns
 
-Every port is timed with a BUFx2_ASAP7_75t_R driver and a 4 fF load, with
-5% derates on cells and nets and 10% on the SRAM macros, whose views are
-typical-only. The resets are asynchronous inputs bounded by a maximum delay,
-and so are the ``clk`` to ``pclk`` crossings. The block has no clock groups
-and no blanket false paths.
+In shift mode every port keeps at least 355 ps. Every port is timed with a
+BUFx2_ASAP7_75t_R driver and a 4 fF load, with 5% derates on cells and nets
+and 10% on the SRAM macros, whose views are typical only.
 
-Resets
-------
+R13_REFERENCE_TABLE
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 889 ps and ``pclk`` at 10 ns, and the two are asynchronous:
+every path between them is bounded by a maximum delay of one ``clk``
+period and ends on a synchroniser, and none is checked for hold. In scan
+shift both run at 100 MHz with ``scan_en`` high; ``scan_en`` is static and
+must be low in functional operation. The block generates no clocks, and its
+clock gates are internal. The SRAMs are clocked ahead of the registers that
+drive them (Hortator-MOE specification, section Clock tree).
+
+R13_CLOCK_TABLE
 
 ``rst_n`` resets the core and ``presetn`` the APB slave. They are
 independent, and either may be asserted alone. Both are asserted
@@ -93,59 +151,128 @@ asynchronously and released after two edges of their own clock.
 
 - While the core is in reset, ``cmd_ready``, ``fill_tready``,
   ``act_tready``, ``res_tvalid`` and ``rsp_valid`` are low, and while the
-  APB slave is in reset, ``apb_pready`` is low.
+  APB slave is in reset, ``apb_pready`` is low. These outputs are forced
+  low through a path from the reset port bounded to one ``clk`` period less
+  their output budget.
 - After a core reset the fill and activation sources must start a new
-  packet.
+  packet, and the NPU sequencer must issue its commands again.
 - An APB access that meets a core reset ends with ``apb_pslverr``. A write
   cut by either reset may have taken effect, and software must repeat it.
 - The gate table is kept through a core reset, while ``CONTROL`` and
   ``STATUS`` are cleared.
 
-The full rules are in the Hortator-MOE interface, section Resets.
+The full rules are in the Hortator-MOE interface, sections Resets and APB
+registers.
 
 Power
 -----
 
-The block's supply pins are its M7 straps (``VDD`` and ``VSS``), which run
-over the whole block. The top connects to them from M8. M8 and M9 are left
-free over the block for the top level's power, and no signal of the block
-is above M7.
+The grid: M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch,
+and M7 straps of 0.544 um at a 10.8 um pitch, which are the block's supply
+pins (``VDD`` and ``VSS``) and run over its whole height. The SRAMs' M4
+supply stripes join M5 straps laid over them. The top joins the M7 pins
+from its M8 straps; M8 and M9 are free over the block.
 
-The block holds its static IR drop within 3% of the supply on each rail,
-measured from its M7 pins. The top's own drop down to those pins adds to
-it and must fit in the top's share.
+R13_POWER_TABLE
+
+Static IR drop adds across levels. The block's drop is measured from its
+M7 pins, each pin shape taken as an ideal source, so the top's drop down to
+those pins must fit in what remains of the 3% of each rail.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Figure
+     - Value
+     - Source
+   * - Sustained weights a cycle, ``LANES`` = 3 (the release)
+     - 95.57, 0.996 of the peak of 96
+     - the bench's ``workload`` run, which prints ``FIGURE
+       weights_per_cycle``; the sign-off's bench check reads it
+   * - Sustained weights a cycle, ``LANES`` = 4 (outside the release)
+     - 120.01, 0.938 of the peak of 128
+     - ``tests/lanes/run.sh 4 workload`` (8,421,376 weights in 70,173
+       cycles), in CI
+
+At 1.125 GHz the release sustains 107.5 G weights a second.
 
 Hand-off views
 --------------
 
-``make views`` builds the hand-off views from the final routed database
-into ``build/views``.
+``make views`` builds the views from the final routed database into
+``build/views``, each corner in an OpenROAD session of its own.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 26 74
 
    * - View
      - Contents
-   * - GDS
-     - Final layout
-   * - LEF
-     - Outline with the notch, pins, and obstructions on M1 to M7
-   * - Liberty
-     - Timing model of the block at its ports, at SS and at FF
-   * - Netlist
-     - Final gate-level Verilog, with scan chains
-   * - SPEF
-     - Extracted parasitics at SS and at FF
-   * - SDC
-     - The block's constraints at its ports
+   * - ``hortator.gds``
+     - Final layout, with fill
+   * - ``hortator.lef``
+     - Abstract: the notched outline, pins, and obstructions on M1 to M7
+   * - ``hortator.v``
+     - Final gate-level netlist with scan chains, without taps, fill and
+       decaps
+   * - ``hortator_ss.lib``, ``hortator_ff.lib``
+     - Timing models at the ports (OpenROAD's ``write_timing_model``)
+   * - ``hortator_ss.spef``, ``hortator_ff.spef``
+     - Extracted parasitics of the final layout
+   * - ``hortator_func_ss.sdc``, ``hortator_func_ff.sdc``,
+       ``hortator_shift_ss.sdc``, ``hortator_shift_ff.sdc``
+     - Each mode's constraints at each corner, standing alone
 
-The SDC views are the block's own constraint files. They take their port
-budgets from the mean clock arrival of the registers through a Tcl file of
-the sign-off tools (``/opt/signoff/sdc.tcl``), which the top's timing
-session must also provide, or replace with fixed reference pins.
+SDC. The block's own constraints find each port budget's reference register
+through a Tcl helper of the sign-off tools, which an integrator does not
+have. The hand-off SDC of each mode and corner is the block's SDC with that
+reference resolved on the final database with that corner's parasitics:
+``-reference_pin`` names the register, a comment gives the latency that it
+carries, and ``set_propagated_clock`` replaces what the helper did to the
+clocks. Every exception keeps its comment with its reason. Each file is
+read back in a session without the helper and must give the block's own
+worst setup and hold slacks (overall, from the inputs and to the outputs)
+within 0.05 ps (``flow/check_handoff_sdc.tcl``). The latencies differ
+between corners, so take the file of the corner being timed.
 
-The Liberty views are written from the functional SDC without its port
-driving cells, and each corner in a session of its own, so the fast view
-does not carry slow clock-to-output delays. The SRAMs have typical views
-only, so every figure of a path through them is an estimate.
+SPEF. Both corners' SPEF come from the platform's one set of extraction
+rules (``rcx_patterns.rules``, OpenROAD's ``extract_parasitics``), so the SS
+and FF files carry the same RC. R13_SPEF_SENTENCE
+
+Liberty. The models are written by ``write_timing_model`` from the
+functional SDC without its port driving cells, which would otherwise be
+counted into every arc, the clock's too; the parasitics are read before the
+SDC. They carry the ports' setup, hold and clock-to-output arcs and the
+clock pins' capacitance, and leave out the internal paths, the shift mode,
+and any arc through the resets' maximum delays. Arcs into and out of the
+SRAMs rest on the SRAMs' typical-only views and are estimates.
+
+Estimates and what was not run
+------------------------------
+
+- The SRAMs (``fakeram``) have typical views only. Every timing figure of a
+  path through them, and their power, is an estimate; their derates are
+  doubled to 10% for it.
+- Device-level LVS was not run: the kit has no LVS deck for ASAP7. The
+  sign-off traces the GDS metal to the cells' pins instead (opens and
+  shorts).
+- The sign-off's DRC deck judges the windows that it runs (R13_DRC_WINDOWS),
+  and the kit's known markers on stock cells are not judged.
+- No mirrored or rotated placement of the block was built or timed, and no
+  top-level flat timing with two instances was run.
+
+How to rebuild
+--------------
+
+From a clean checkout, with the tools named in the README (the ``signoff``
+command among them): ``make signoff THREADS=8 ROUTE_THREADS=12`` builds every
+stage to GDS and runs the views, the whole sign-off and the project's own
+checks; ``make views`` alone rebuilds the views from the final database.
+Stages rerun only when the content of their inputs changes, and the thread
+counts are inputs, since OpenROAD's results depend on them.
+
+R13_STAGE_TIMES

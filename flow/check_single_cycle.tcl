@@ -113,7 +113,11 @@ proc worst_setup { label key objects to } {
     miss "$label: no constrained setup path"
     return "none"
   }
-  return [format %.1f [get_property [lindex $paths 0] slack]]
+  set worst [get_property [lindex $paths 0] slack]
+  foreach path $paths {
+    set worst [expr { min($worst, [get_property $path slack]) }]
+  }
+  return [format %.1f $worst]
 }
 
 # 1. BANK READ TO LANE OPERAND

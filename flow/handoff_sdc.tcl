@@ -91,3 +91,20 @@ set stream [open $views_dir/hortator_${mode}_$corner.figures w]
 puts $stream [handoff_figures]
 close $stream
 puts "HANDOFF SDC figures with the block's SDC: [handoff_figures]"
+
+# CLOCK FIGURES FOR THE INTEGRATION NOTES
+# Latency of every register's active edge at this corner, from the helper
+# (the SRAMs and clock gates left out, as it does): mean, earliest, latest.
+foreach clock [dict keys $references] {
+  lassign [::clock_arrival::measure $clock] name pins means
+  set times {}
+  dict for {pin corners} $pins {
+    lappend times [expr { [lindex [dict values $corners] 0] * 1e12 }]
+  }
+  set mean [expr { [lindex [dict values $means] 0] * 1e12 }]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  puts "HANDOFF CLOCK $mode [string toupper $corner] $clock registers [llength $times]\
+    latency mean [format %.1f $mean] ps, earliest [format %.1f $earliest] ps, latest [format %.1f $latest] ps,\
+    spread [format %.1f [expr { $latest - $earliest }]] ps"
+}

@@ -25,12 +25,20 @@ if { [info exists ::env(CHECK_DB)] } {
 if { [info exists ::env(CHECK_SPEF)] } {
   set spef $::env(CHECK_SPEF)
 }
-read_db $db
-foreach corner {ss ff} {
-  read_spef -corner $corner $spef
+# CHECK_SPEF = global takes the global router's parasitics of a database
+# before detailed routing.
+if { $spef eq "global" } {
+  load_stage [file tail $db]
+  estimate_parasitics -global_routing
+  puts "CLASSES database $db, global-route parasitics, func mode, setup at SS"
+} else {
+  read_db $db
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+  read_sdc constraints/hortator_func.sdc
+  puts "CLASSES database $db, parasitics $spef, func mode, setup at SS"
 }
-read_sdc constraints/hortator_func.sdc
-puts "CLASSES database $db, parasitics $spef, func mode, setup at SS"
 
 proc class_of { start end start_clock end_clock } {
   if { [regexp {^u_compute\.g_lane\[\d+\]\.u_lane\.weights\[} $end] } {
