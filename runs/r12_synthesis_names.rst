@@ -120,3 +120,61 @@ Not run
 
 Detailed routing, the ECO, the final stage and the sign-off of this
 synthesis have not run; they are the next ``make signoff``.
+
+What limits setup at global route
+---------------------------------
+
+``flow/report_path_classes.tcl`` read run r12's database after its
+global-route repair (``CHECK_SPEF=global``: the global router's
+parasitics, func mode, SS), took the worst path to each endpoint pin and
+sorted them by class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 60
+
+   * - Class
+     - Endpoint pins
+     - Worst (ps)
+     - Worst path
+   * - Lane operand (bank read through the read crossbar)
+     - 768
+     - +158.1
+     - ``u_read_crossbar.select[1]`` to ``g_lane[0].weights[25]``
+   * - INT32 accumulate loop
+     - 384
+     - -0.5
+     - ``u_compute.scaled_start`` to ``g_lane[2].acc_top[25]``
+   * - Rest of the lane
+     - 3,222
+     - -2.1
+     - ``g_lane[1].pair_sum[4][4]`` to ``g_lane[1].group_sum[8]``
+   * - Fill path
+     - 6,939
+     - +0.9
+     - ``u_sequencer.candidate_column[2]`` to ``u_prefetch.bank_address[2]``
+   * - Ports
+     - 1,913
+     - -0.6
+     - ``fill_tdata[280]`` to ``u_prefetch.skid_b_data[280]``
+   * - ``clk`` and ``pclk`` crossings
+     - 2,479
+     - +0.6
+     - ``u_apb.apb_word_address[1]`` to ``u_registers.core_read_data[20]``
+   * - Other
+     - 8,115
+     - +6.4
+     - ``u_registers.gate_shift[0]`` to ``u_compute.u_gating.lookup_index[3]``
+
+Thirteen of the 20 worst endpoints are the lanes' group sum (the
+16-operand carry-save tree from ``pair_sum`` to ``group_sum``), in all
+three lanes; the rest are the fill ports into the skid buffer and one
+accumulator bit. The repair works to zero slack with no margin, so every
+class that it touched ends near 0; what is left at -2.1 ps is the group
+sum's adder tree, whose cells repair had already sized. The bank read into
+the lane operands keeps 158 ps. In run r10 the same stage read -2.8 ps
+after this repair, -6.3 ps after detailed routing, and +3.3 ps after the
+ECO's threshold swaps (+4.2 ps at sign-off), so -2.1 ps lies within what
+the ECO mends without new wires. Margin at the group sum would come from a
+shallower tree (two stages of eight operands, an RTL change after freeze)
+or from a useful-skew offset on the lanes' gated clocks.
