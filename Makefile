@@ -1,13 +1,15 @@
 DESIGN := hortator
 THREADS ?= 8
 ROUTE_THREADS ?= 12
+# 0 keeps the ECO to threshold swaps, without new cells and a second route.
+ECO_NEW_CELLS ?= 1
 BUILD_DIR := build/$(DESIGN)
 FLOW_DIR := flow
 LOG_DIR := $(BUILD_DIR)/logs
 HASH_DIR := $(BUILD_DIR)/hash
 VIEWS_DIR := build/views
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR
+export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR ECO_NEW_CELLS
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -64,7 +66,7 @@ $(HASH_DIR)/route.sha256: $(ROUTE_INPUTS) FORCE
 	$(call stage_hash,$(ROUTE_INPUTS),threads $(ROUTE_THREADS))
 
 $(HASH_DIR)/eco.sha256: $(ECO_INPUTS) FORCE
-	$(call stage_hash,$(ECO_INPUTS),threads $(ROUTE_THREADS))
+	$(call stage_hash,$(ECO_INPUTS),threads $(ROUTE_THREADS) new cells $(ECO_NEW_CELLS))
 
 $(HASH_DIR)/final.sha256: $(FINAL_INPUTS) FORCE
 	$(call stage_hash,$(FINAL_INPUTS),threads $(THREADS))

@@ -102,11 +102,17 @@ puts "ECO [llength $swaps] threshold swaps, [llength $resized] other resizes"
 # database and stopped three times on scan pins of untouched flops that
 # had lost their access points (DRT-1231, run r11), so it is not used.
 # Slew or capacitance misses alone do not start the second route; they are
-# reported below and judged by the sign-off.
+# reported below and judged by the sign-off. ECO_NEW_CELLS = 0 leaves out
+# the new cells and the second route, and keeps the swaps alone: a hold
+# miss that they leave then stands for the sign-off to judge.
 set eco_markers $route_markers
 set routed 0
 set hold_slack [worst_hold_slack]
-if { $hold_slack < 0 } {
+set new_cells [expr { ![info exists ::env(ECO_NEW_CELLS)] || $::env(ECO_NEW_CELLS) ne "0" }]
+if { $hold_slack < 0 && !$new_cells } {
+  puts "ECO new cells left out (ECO_NEW_CELLS = 0): worst hold slack [format %.1f $hold_slack] ps stays"
+}
+if { $hold_slack < 0 && $new_cells } {
   set resized_drivers [eco_slew_drivers]
   set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
   unset_dont_use $delay_cells

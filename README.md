@@ -64,4 +64,35 @@ detailed routing and the sign-off's routing check.
 
 ## Status
 
-@@STATUS@@
+Closed (each with its run or commit):
+
+- Specification, interface, design review and integration notes.
+- Full-size RTL at three lanes, chosen from the first synthesis's cell
+  count, with both single-cycle paths in one stage each. RTL freeze is
+  declared at commit `3528e8d` (specification, section RTL freeze).
+- The reference model, ten bench runs that all pass on the RTL and on the
+  final netlist, coverage (lines and branches above the bars, with the
+  unreachable merge saturation branches excluded) and mutants at their bars
+  (29 of 30 and 20 of 20), all in CI but the netlist runs.
+- The synthesis that keeps the RTL's register names (commit `a76eac1`,
+  run r12).
+- The frozen outline as a locked goal: a die area of at most 62,700 um2,
+  the rectangle around the notched die.
+- North pins ordered by where their logic sits, which took the response
+  output paths off 175 um wires, and global-route repair margins taken from
+  measured extraction-to-estimate ratios (run r13a,
+  `runs/r13a_pin_order.rst`).
+- The layout target check holds the cell count to the specification's
+  planned 80,000 (10% either way).
+- A single-cycle path check on the global placement (CI) and the final
+  database (`make signoff`), with its bad-input test in CI.
+- Hand-off SDC for each mode and corner with the budgets' reference
+  registers resolved and read back without the sign-off's helper; views
+  extracted before their SDC is read; one picture of the final database
+  that tells macros, notch, cells and channels apart.
+- CI stops its flow at global placement and runs its parts side by side:
+  1,271 s from a clean clone of commit `7a5af7b` with an empty HOME, beside
+  a running layout.
+
+@@OPEN@@
+
