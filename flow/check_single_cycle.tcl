@@ -120,68 +120,64 @@ proc worst_setup { label key objects to } {
   return [format %.1f $worst]
 }
 
+# Each register of a class whose D pin fails the test is a miss; the first
+# ten are named. Returns the D pins and the count of misses.
+proc check_class { registers test message more } {
+  set pins {}
+  set class_misses 0
+  foreach cell $registers {
+    set d [data_pin $cell]
+    if { $d eq "" } {
+      continue
+    }
+    lappend pins $d
+    if { ![$test $cell $d] } {
+      incr class_misses
+      if { $class_misses <= 10 } {
+        miss "[format $message [get_full_name $cell]]"
+      }
+    }
+  }
+  if { $class_misses > 10 } {
+    miss "[expr { $class_misses - 10 }] $more"
+  }
+  return [list $pins $class_misses]
+}
+
 # 1. BANK READ TO LANE OPERAND
-set operand_pins {}
-set operand_misses 0
-foreach cell $operand_registers {
-  set d [data_pin $cell]
-  if { $d eq "" } {
-    continue
-  }
-  lappend operand_pins $d
-  # The fan-in cone stops at register and macro outputs, so a bank's read
-  # data pin in it is joined to D by combinational logic only.
-  set reached 0
+# The fan-in cone stops at register and macro outputs, so a bank's read data
+# pin in it is joined to D by combinational logic only.
+proc reached_from_bank { cell d } {
   foreach pin [get_fanin -to $d -flat] {
-    if { [dict exists $bank_pin_names [get_full_name $pin]] } {
-      set reached 1
-      break
+    if { [dict exists $::bank_pin_names [get_full_name $pin]] } {
+      return 1
     }
   }
-  if { !$reached } {
-    incr operand_misses
-    if { $operand_misses <= 10 } {
-      miss "lane operand register [get_full_name $cell] is not reached from a bank's read data through combinational logic"
-    }
-  }
+  return 0
 }
-if { $operand_misses > 10 } {
-  miss "[expr { $operand_misses - 10 }] more lane operand registers not reached from a bank"
-}
+lassign [check_class $operand_registers reached_from_bank \
+  "lane operand register %s is not reached from a bank's read data through combinational logic" \
+  "more lane operand registers not reached from a bank"] operand_pins operand_misses
 set operand_slack [worst_setup "bank read to lane operand" -through $bank_pins $operand_pins]
 puts "SINGLE-CYCLE bank read to lane operand: [llength $operand_pins] registers,\
   [expr { [llength $operand_pins] - $operand_misses }] reached combinationally, worst setup slack at SS $operand_slack ps"
 
 # 2. INT32 ACCUMULATE LOOP
-set accumulator_pins {}
-set accumulator_misses 0
-foreach cell $accumulator_registers {
-  set d [data_pin $cell]
-  if { $d eq "" } {
-    continue
-  }
-  lappend accumulator_pins $d
-  # The startpoints of D's fan-in are the clock pins of the registers that
-  # launch into it; the register's own clock pin among them means that its
-  # output reaches its input with no register between.
+# The startpoints of D's fan-in are the clock pins of the registers that
+# launch into it; the register's own clock pin among them means that its
+# output reaches its input with no register between.
+proc feeds_itself { cell d } {
   set own [get_full_name $cell]
-  set looped 0
   foreach pin [get_fanin -to $d -flat -startpoints_only] {
     if { [get_full_name [get_cells -of_objects $pin]] eq $own } {
-      set looped 1
-      break
+      return 1
     }
   }
-  if { !$looped } {
-    incr accumulator_misses
-    if { $accumulator_misses <= 10 } {
-      miss "accumulator register $own does not feed its own D input through combinational logic"
-    }
-  }
+  return 0
 }
-if { $accumulator_misses > 10 } {
-  miss "[expr { $accumulator_misses - 10 }] more accumulator registers without their own loop"
-}
+lassign [check_class $accumulator_registers feeds_itself \
+  "accumulator register %s does not feed its own D input through combinational logic" \
+  "more accumulator registers without their own loop"] accumulator_pins accumulator_misses
 set accumulator_slack [worst_setup "INT32 accumulate loop" -from $accumulator_registers $accumulator_pins]
 puts "SINGLE-CYCLE INT32 accumulate loop: [llength $accumulator_pins] registers,\
   [expr { [llength $accumulator_pins] - $accumulator_misses }] with their own loop, worst setup slack at SS $accumulator_slack ps"

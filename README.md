@@ -23,7 +23,29 @@ pin channel hatched, and the notch empty to the northeast.
 
 @@TABLE_INTRO@@
 
-@@TABLE@@
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Setup slack, 889 ps | met at SS, FF and TT in both modes | R13_SETUP | r13 sign-off subset |
+| Hold slack | met at every corner | R13_HOLD | r13 sign-off subset |
+| Single-cycle paths | bank read to lane operand and the INT32 accumulate loop in one cycle | R13_SINGLE | r13 `make single-cycle-final` |
+| Sustained throughput, fraction of peak | at least 0.875 | 95.57 weights a cycle at 3 lanes, 0.996 (120.01 at 4 lanes outside the release, 0.938) | bench `workload`, r13 sign-off subset; `tests/lanes` in CI |
+| Lanes | 3 to 4 | 3, from the first synthesis (79,586 cells at 3 lanes, 91,141 at 4) | specification, opening section |
+| Placed standard cells | about 80,000 planned (specification, opening section), 10% either way; the requirements estimated about 52,000 at 4 lanes, before the kit's scan flops with only an inverted output and the fixed fill crossbar, gate table and fill buffers | R13_CELLS | r13 |
+| Utilization over the notched core | 46% at the start | R13_UTIL | r13 |
+| Outline | 4:3 less the NE corner (35% x 40%); die area at most 62,700 um2 (locked goal) | 289.17 x 216.81 um less 101.20 x 86.67 um; bounding box 62,695 um2, die as drawn 53,924 um2, notched core 51,757 um2 | r13 |
+| Clock | slew at most 60 ps at TT, port registers near the mean arrival | R13_CLOCK | r13 views, r11 sign-off |
+| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | R13_BENCH | r13 sign-off subset |
+| SLVT share | at most 28% | R13_SLVT | r13 |
+| Routing | no overflow, no marker | R13_ROUTING | r13 |
+| DRC, LVS | clean | R13_DRC | r13 sign-off subset |
+| Static IR drop | 3% a rail | 1.12% VDD and 1.29% VSS (7.9 and 9.0 mV), fed from the 27 M7 pin shapes of each rail (estimate); not run on r13 | r11 sign-off |
+| Power | reported | R13_POWER | r13 sign-off subset |
+| Slew, capacitance | within Liberty's limits | R13_SLEW | r13 sign-off subset |
+| RTL comparison | every register proved | R13_RTL | r13 sign-off subset |
+
+The locked limits' `cells = 104000` is a ceiling at twice the requirements'
+estimate, which the sign-off's size check multiplies by 1.5; it is not the
+planned size.
 
 ## Building
 
