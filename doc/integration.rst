@@ -126,11 +126,35 @@ carries (below).
      - ``pclk``
      - 4.5 ns
 
-In shift mode every port keeps at least 355 ps. Every port is timed with a
+In shift mode every port keeps at least 355 ps. Run r13 misses the fill inputs' setup at SS by up to 7.7 ps (README, Status). Every port is timed with a
 BUFx2_ASAP7_75t_R driver and a 4 fF load, with 5% derates on cells and nets
 and 10% on the SRAM macros, whose views are typical only.
 
-R13_REFERENCE_TABLE
+Reference registers of the hand-off SDC on run r13's final database (the
+views of a release come from the release run):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 50 28
+
+   * - Mode
+     - Corner
+     - ``clk`` reference register, latency
+     - ``pclk`` reference register, latency
+   * - func
+     - SS
+     - ``u_prefetch.g_entry[1].entry_data[384]$_DFF_P_/CLK``, 544.5 ps
+     - ``u_apb.apb_word_address[0]$_DFFE_PP_/CLK``, 220.7 ps
+   * - func
+     - FF
+     - ``u_compute.g_lane[1].u_lane.activations[199]$_DFF_P_/CLK``, 323.6 ps
+     - ``u_apb.apb_write_data[24]$_DFFE_PP_/CLK``, 135.2 ps
+   * - shift
+     - SS
+     - ``u_compute.u_result_buffer.write_slot[0]$_SDFFE_PN0P_/CLK``, 549.9 ps
+     - ``u_apb.apb_word_address[0]$_DFFE_PP_/CLK``, 220.7 ps
+
+The shift mode's FF file is written the same way (``make views``).
 
 Clocks and resets
 -----------------
@@ -143,7 +167,47 @@ must be low in functional operation. The block generates no clocks, and its
 clock gates are internal. The SRAMs are clocked ahead of the registers that
 drive them (Hortator-MOE specification, section Clock tree).
 
-R13_CLOCK_TABLE
+Clock arrival at the registers' active edges on run r13's final database
+(func mode, the hand-off session of each corner; SRAMs and clock gates left
+out, as the sign-off's helper does):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 18 18 26
+
+   * - Clock
+     - Corner
+     - Registers
+     - Mean latency
+     - Earliest, latest
+     - Spread (skew)
+   * - ``clk``
+     - SS
+     - 10,939
+     - 544.5 ps
+     - 492.7, 580.9 ps
+     - 88.2 ps
+   * - ``clk``
+     - FF
+     - 10,939
+     - 323.6 ps
+     - 293.5, 349.5 ps
+     - 56.1 ps
+   * - ``pclk``
+     - SS
+     - 58
+     - 220.5 ps
+     - 183.1, 231.6 ps
+     - 48.5 ps
+   * - ``pclk``
+     - FF
+     - 58
+     - 135.0 ps
+     - 113.7, 141.1 ps
+     - 27.4 ps
+
+The SRAMs are clocked ahead of their drivers by design, so they lie
+outside these spreads.
 
 ``rst_n`` resets the core and ``presetn`` the APB slave. They are
 independent, and either may be asserted alone. Both are asserted
@@ -173,7 +237,29 @@ pins (``VDD`` and ``VSS``) and run over its whole height. The SRAMs' M4
 supply stripes join M5 straps laid over them. The top joins the M7 pins
 from its M8 straps; M8 and M9 are free over the block.
 
-R13_POWER_TABLE
+Power and static IR drop (estimates, since the SRAMs have typical views
+only):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - Power at TT, workload activity, 1.125 GHz
+     - 109.3 mW, 66.5 mW of it in the SRAMs at their fixed figures, 9.3 mW clock, 1.4 mW leakage
+     - r13 sign-off subset
+   * - Static IR drop, ``VDD``, from the 27 M7 pin shapes
+     - 1.12% (7.9 mV), 37% of the 3% share
+     - r11 sign-off
+   * - Static IR drop, ``VSS``, from the 27 M7 pin shapes
+     - 1.29% (9.0 mV), 43% of the 3% share
+     - r11 sign-off
+
+The grid did not change after run r11, and IR drop was not run on run r13.
+With 1.29% taken in the block, the top's grid has 1.71% of each rail (12.0
+mV of 0.7 V) down to the block's M7 pins.
 
 Static IR drop adds across levels. The block's drop is measured from its
 M7 pins, each pin shape taken as an ideal source, so the top's drop down to
@@ -241,7 +327,7 @@ between corners, so take the file of the corner being timed.
 
 SPEF. Both corners' SPEF come from the platform's one set of extraction
 rules (``rcx_patterns.rules``, OpenROAD's ``extract_parasitics``), so the SS
-and FF files carry the same RC. R13_SPEF_SENTENCE
+and FF files carry the same RC. On run r11's final database the SS view's SPEF, read with the func SDC, gave the sign-off's worst setup and hold slacks at SS (+4.16 and +4.44 ps against +4.2 and +4.4 ps), so it carries the RC that the sign-off timed with; on run r13 this comparison waits for a whole sign-off run.
 
 Liberty. The models are written by ``write_timing_model`` from the
 functional SDC without its port driving cells, which would otherwise be
@@ -260,7 +346,7 @@ Estimates and what was not run
 - Device-level LVS was not run: the kit has no LVS deck for ASAP7. The
   sign-off traces the GDS metal to the cells' pins instead (opens and
   shorts).
-- The sign-off's DRC deck judges the windows that it runs (R13_DRC_WINDOWS),
+- The sign-off's DRC deck judges the windows that it runs (128 of the die's 638 windows in run r13),
   and the kit's known markers on stock cells are not judged.
 - No mirrored or rotated placement of the block was built or timed, and no
   top-level flat timing with two instances was run.
@@ -275,4 +361,9 @@ checks; ``make views`` alone rebuilds the views from the final database.
 Stages rerun only when the content of their inputs changes, and the thread
 counts are inputs, since OpenROAD's results depend on them.
 
-R13_STAGE_TIMES
+Stage times of run r13 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
+floorplan about 2 minutes, global placement 15.0, placement 5.4, clock
+tree 29.7, global route 3.5 and its repair 36.9, detailed route 111.0, ECO
+1.2 (threshold swaps only; with delay cells it routes everything again,
+about 110 minutes more), final 3.6. The views take about 25 minutes, and a
+whole sign-off run about 70 (run r11).

@@ -846,6 +846,9 @@ Layers and power grid
   setup slack keeps 50 ps. Swaps alone need no new wire, and they are made
   in a session without the global router, which would take the swapped
   cells' wires off.
+  ``ECO_NEW_CELLS=0`` keeps it to threshold swaps, without delay cells and
+  the second full detailed route; it is part of the stage's hash, and run
+  r13 used it for the session's time.
 - When the swaps leave a hold miss, each endpoint under a 5 ps margin gets
   delay cells in front of it (HB1, taken up to HB4 while the path misses
   and setup at SS keeps 15 ps), and a driver over the slew limit is

@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 to r11, the final database; for run r12, the repair at global route). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11 and r13, the final database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -133,6 +133,26 @@ without taps or macros.
      - not run
      - 11,495 (tree)
      - `r12_synthesis_names.rst`_
+   * - r13a
+     - 52b2be0
+     - clock tree, stopped in its setup repair
+     - -25.0
+     - -128,383 (start-point TNS)
+     - -226.5 (ideal, placement)
+     - not run
+     - not run
+     - 10,759 (placement)
+     - `r13a_pin_order.rst`_
+   * - r13
+     - efa4677 to de96770 (stage inputs); ``make signoff`` from a clean clone, ECO with ``ECO_NEW_CELLS=0``
+     - final, sign-off subset
+     - -5.4 (final report); -7.7 at sign-off
+     - -41.0
+     - -0.4; +0.3 at sign-off
+     - 0
+     - 0 after pass 5
+     - 11,525 (tree)
+     - `r13_make_signoff.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst
@@ -144,6 +164,8 @@ without taps or macros.
 .. _r10_make_signoff.rst: r10_make_signoff.rst
 .. _r11_eco_port_reference.rst: r11_eco_port_reference.rst
 .. _r12_synthesis_names.rst: r12_synthesis_names.rst
+.. _r13a_pin_order.rst: r13a_pin_order.rst
+.. _r13_make_signoff.rst: r13_make_signoff.rst
 
 Run r10 first ran as a clean clone of commit d5d6943 built with ``make cts
 THREADS=3`` while run r9 routed; its route was killed (exit 137) in the
