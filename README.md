@@ -69,7 +69,7 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check and the single-cycle path check on the global placement; the single-cycle check's bad-input test; both lane counts, the four-state reset simulation and the reference model tests. About 20 minutes (1,216 s from a clean clone with an empty HOME, beside a running layout) |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check and the single-cycle path check on the global placement; the single-cycle check's bad-input test; both lane counts, the four-state reset simulation and the reference model tests. About 20 minutes alone; 1,271 s on a clean clone of commit `7a5af7b` with an empty HOME beside a running layout, and 2,138 s on commit `f813e3e` beside a sign-off run, the views and the own checks (both passed) |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make final` | The clock tree, routing, the ECO on the routed database, fill and GDS |
 | `make views` | The hand-off views from the final database (integration notes, section Hand-off views) |
@@ -128,7 +128,9 @@ Closed (each with its run or commit):
   that tells macros, notch, cells and channels apart.
 - CI stops its flow at global placement and runs its parts side by side:
   1,271 s from a clean clone of commit `7a5af7b` with an empty HOME, beside
-  a running layout.
+  a running layout; it passed again on commit `f813e3e` (2,138 s, beside a
+  sign-off run, the views and the own checks). The commits after it change
+  only records, documents and the pending list's text.
 
 Open (each sign-off miss is in `signoff/pending` with its figure):
 
