@@ -219,7 +219,7 @@ asynchronously and released after two edges of their own clock.
   low through a path from the reset port bounded to one ``clk`` period less
   their output budget.
 - After a core reset the fill and activation sources must start a new
-  packet, and the NPU sequencer must issue its commands again.
+  packet.
 - An APB access that meets a core reset ends with ``apb_pslverr``. A write
   cut by either reset may have taken effect, and software must repeat it.
 - The gate table is kept through a core reset, while ``CONTROL`` and
