@@ -113,7 +113,12 @@ $(BUILD_DIR)/5_route.odb: $(HASH_DIR)/route.sha256
 $(BUILD_DIR)/5_eco.odb: $(HASH_DIR)/eco.sha256
 	@mkdir -p $(LOG_DIR)
 	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco.tcl | tee $(LOG_DIR)/5_eco.log
-	$(OPENROAD) $(FLOW_DIR)/eco_swaps.tcl | tee -a $(LOG_DIR)/5_eco.log
+	if [ -f $(BUILD_DIR)/5_eco_routed.odb ]; then \
+	  ECO_INPUT=5_eco_routed THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/eco.tcl | tee -a $(LOG_DIR)/5_eco.log; \
+	  ECO_INPUT=5_eco_routed $(OPENROAD) $(FLOW_DIR)/eco_swaps.tcl | tee -a $(LOG_DIR)/5_eco.log; \
+	else \
+	  $(OPENROAD) $(FLOW_DIR)/eco_swaps.tcl | tee -a $(LOG_DIR)/5_eco.log; \
+	fi
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds &: $(HASH_DIR)/final.sha256
 	@mkdir -p $(LOG_DIR)

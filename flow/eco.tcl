@@ -3,11 +3,26 @@ source $flow_dir/routing.tcl
 source $flow_dir/eco_hold.tcl
 source $flow_dir/eco_cells.tcl
 
+# PASSES
+# The first pass starts from the route stage. When it adds cells, it routes
+# every signal net again and writes 5_eco_routed.odb, and the threshold
+# swaps that it chose on the first wires no longer hold: in run r14 the new
+# route left setup at -31.1 ps at SS, against +0.1 ps after the swaps on the
+# first route. A second pass (ECO_INPUT = 5_eco_routed) then chooses the
+# swaps again on the new wires, and never adds cells.
+set input 5_route
+if { [info exists ::env(ECO_INPUT)] } {
+  set input $::env(ECO_INPUT)
+}
+set first_pass [expr { $input eq "5_route" }]
 set ::clock_tree_built 1
-load_routed_stage 5_route.odb 5_route.spef
+load_routed_stage $input.odb $input.spef
 set block [ord::get_db_block]
 set start_time [clock seconds]
-file delete $build_dir/5_eco_swaps.txt
+file delete $build_dir/5_eco_swaps.txt $build_dir/5_eco.odb
+if { $first_pass } {
+  file delete $build_dir/5_eco_routed.odb $build_dir/5_eco_routed.spef
+}
 # Each cell's width as routed, so that the ECO's new and resized cells are
 # the only ones that legalisation moves.
 set existing {}
@@ -15,6 +30,9 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getWidth]
 }
 set eco_report $reports_dir/eco_timing.rpt
+if { !$first_pass } {
+  set eco_report $reports_dir/eco_timing_second.rpt
+}
 set stream [open $eco_report w]
 foreach corner {ss ff} {
   puts $stream "before ECO [corner_figures $corner]"
@@ -22,8 +40,12 @@ foreach corner {ss ff} {
 close $stream
 
 # The route stage caps the detailed router's passes, and the ECO routes
-# again when they left markers.
+# again when they left markers. The second pass counts the markers of the
+# first pass's route.
 set route_markers_report $reports_dir/route_drc.rpt
+if { !$first_pass } {
+  set route_markers_report $reports_dir/eco_drc.rpt
+}
 if { ![file exists $route_markers_report] } {
   error "ECO: $route_markers_report is missing, so the routed markers are unknown"
 }
@@ -38,11 +60,16 @@ set electrical [electrical_violations]
 puts "ECO before: setup [format %.1f $setup_slack] ps at SS, hold [format %.1f $hold_slack] ps over SS and FF,\
   $electrical slew and capacitance violations, $route_markers router markers"
 # Hold is repaired to a margin over the flow's SDC (flow/eco_hold.tcl).
+# Setup keeps a margin too: run r13's final database read -5.4 ps at SS in
+# the flow's timing and -7.7 ps in the sign-off's, on the same fill port
+# path; the reference register of the port budgets and the extraction are
+# each the sign-off's own there.
 set hold_margin 5
-if { $setup_slack >= 0 && $hold_slack >= $hold_margin && $electrical == 0 && $route_markers == 0 } {
+set setup_margin 5
+if { $setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical == 0 && $route_markers == 0 } {
   puts "ECO nothing to repair"
   write_db $build_dir/5_eco.odb
-  file copy -force $build_dir/5_route.spef $build_dir/5_eco.spef
+  file copy -force $build_dir/$input.spef $build_dir/5_eco.spef
   exit
 }
 
@@ -69,7 +96,7 @@ set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -sequence vt_swap -repair_tns 100
+repair_timing -setup -sequence vt_swap -repair_tns 100 -setup_margin $setup_margin
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
 puts "ECO worst setup slack at SS after threshold swaps [format %.1f $setup_slack] ps"
 # Hold misses that a slower flavour of a cell on the path mends need no new
@@ -108,7 +135,7 @@ puts "ECO [llength $swaps] threshold swaps, [llength $resized] other resizes"
 set eco_markers $route_markers
 set routed 0
 set hold_slack [worst_hold_slack]
-set new_cells [expr { ![info exists ::env(ECO_NEW_CELLS)] || $::env(ECO_NEW_CELLS) ne "0" }]
+set new_cells [expr { $first_pass && (![info exists ::env(ECO_NEW_CELLS)] || $::env(ECO_NEW_CELLS) ne "0") }]
 if { $hold_slack < 0 && !$new_cells } {
   puts "ECO new cells left out (ECO_NEW_CELLS = 0): worst hold slack [format %.1f $hold_slack] ps stays"
 }
@@ -150,8 +177,10 @@ if { $hold_slack < 0 && $new_cells } {
 
 # MARKERS
 # Without new cells, the detailed router goes on from the kept wires and
-# the markers that the route stage left. No run has needed this yet.
-if { $routed || $route_markers > 0 } {
+# the markers that the route stage left. No run has needed this yet. The
+# second pass routes nothing: markers that the first pass's route left
+# stand for the sign-off to judge.
+if { $routed || ($first_pass && $route_markers > 0) } {
   set detail_start [clock seconds]
   file delete $reports_dir/eco_drc.rpt
   detailed_route -output_drc $reports_dir/eco_drc.rpt -droute_end_iter 10 -verbose 1
@@ -162,7 +191,7 @@ if { $routed || $route_markers > 0 } {
   puts "ECO detailed route: $eco_markers markers, against $route_markers after the route stage,\
     [format %.1f [expr { ([clock seconds] - $detail_start) / 60.0 }]] min"
 
-  write_routed_stage 5_eco.odb 5_eco.spef
+  write_routed_stage 5_eco_routed.odb 5_eco_routed.spef
   file delete $build_dir/5_eco_swaps.txt
 } else {
   # Only threshold swaps are listed. A resize changes the cell's outline,

@@ -2,16 +2,21 @@
 # The ECO lists its threshold swaps when it does not route again (see
 # flow/eco.tcl). They are made here in a session that loads no constraints
 # and starts no router, so every wire stays as routed.
+# ECO_INPUT names the database that the ECO's pass read (see flow/eco.tcl).
 set build_dir $::env(BUILD_DIR)
+set input 5_route
+if { [info exists ::env(ECO_INPUT)] } {
+  set input $::env(ECO_INPUT)
+}
 set swap_list $build_dir/5_eco_swaps.txt
 if { ![file exists $swap_list] } {
   if { ![file exists $build_dir/5_eco.odb] } {
     error "ECO swaps: neither $swap_list nor $build_dir/5_eco.odb was written"
   }
-  puts "ECO swaps: the ECO routed again and wrote 5_eco.odb itself"
+  puts "ECO swaps: the ECO wrote 5_eco.odb itself"
   exit
 }
-read_db $build_dir/5_route.odb
+read_db $build_dir/$input.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 set stream [open $swap_list]
@@ -40,5 +45,5 @@ foreach line [split [read $stream] "\n"] {
 }
 close $stream
 write_db $build_dir/5_eco.odb
-file copy -force $build_dir/5_route.spef $build_dir/5_eco.spef
+file copy -force $build_dir/$input.spef $build_dir/5_eco.spef
 puts "ECO swaps: $count threshold swaps made on the routed database"

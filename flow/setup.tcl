@@ -136,14 +136,20 @@ proc worst_hold_slack { } {
 }
 
 # HOLD REPAIR
-# The platform keeps the weak HB delay cells from repair, but a hold fix
-# wants delay for its area, and one HB4xp67 gives about three BUFx2 of it at
-# FF. Repair gives up on a path after a few of them (RSZ-0064), which left
-# the pclk scan chain, with its 250 ps of hold uncertainty, 110 ps short in
-# run r7, so it is called again while the worst slack improves.
-proc repair_hold { margin stage } {
-  set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
-  unset_dont_use $delay_cells
+# Hold is repaired in two passes. The first uses buffers only. A buffer
+# gives 12 to 16 ps at FF, so a path is mended to within a few ps of its
+# margin; one HB4xp67 gives about 40 ps at FF and 100 to 130 ps at SS, and a
+# path that needs a little more than one of them gets two. On the fill
+# input ports this overshoot cost the setup at SS that run r13 missed: their
+# budgets count from the reference register's clock, which gets the late
+# latency for setup and the early one for hold without reconvergence credit
+# against the capture clock (76 ps at SS and 48 ps at FF in run r14's tree),
+# so the ports have a narrow window between setup at SS and hold at FF. The
+# second pass lets in the platform's HB delay cells, which repair otherwise
+# keeps out, for paths that buffers leave short, such as the pclk scan
+# chain with its 250 ps of hold uncertainty. Repair gives up on a path after a few cells (RSZ-0064), so each pass is
+# called again while the worst slack improves.
+proc repair_hold_rounds { margin stage pass } {
   for { set round 1 } { $round <= 4 } { incr round } {
     set before [worst_hold_slack]
     if { $before >= 0 } {
@@ -151,11 +157,18 @@ proc repair_hold { margin stage } {
     }
     repair_timing -hold -hold_margin $margin
     set after [worst_hold_slack]
-    puts "$stage hold round $round: worst hold slack over SS and FF [format %.1f $before] to [format %.1f $after] ps"
+    puts "$stage hold $pass round $round: worst hold slack over SS and FF [format %.1f $before] to [format %.1f $after] ps"
     if { $after <= $before } {
       break
     }
   }
+}
+
+proc repair_hold { margin stage } {
+  repair_hold_rounds $margin $stage buffers
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+  unset_dont_use $delay_cells
+  repair_hold_rounds $margin $stage "delay cells"
   set_dont_use $delay_cells
 }
 
