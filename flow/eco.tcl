@@ -96,28 +96,51 @@ set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
 }
-repair_timing -setup -sequence vt_swap -repair_tns 100 -setup_margin $setup_margin
-set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
-puts "ECO worst setup slack at SS after threshold swaps [format %.1f $setup_slack] ps"
-# Hold misses that a slower flavour of a cell on the path mends need no new
-# cell, so they are tried before the reroute below, and are listed with the
-# setup swaps.
-set hold_swapped [hold_vt_swaps $hold_margin 50 ECO]
-puts "ECO $hold_swapped threshold swaps for hold, worst hold slack [format %.1f [worst_hold_slack]] ps over SS and FF"
-set swaps {}
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if { [dict exists $masters_before $name] && [dict get $masters_before $name] ne $master } {
-    if { [vt_free_name [dict get $masters_before $name]] eq [vt_free_name $master] } {
-      lappend swaps [list $name $master]
-    } else {
-      lappend resized [list $name [dict get $masters_before $name] $master]
+# Repair may also resize a cell, which changes its outline. A route below
+# keeps such resizes; without one they cannot be made, so each is undone,
+# its cell is held, and the swaps are chosen again around it. In run r14c
+# one resize left out (OR5x1 to OR5x2 on a bank write-data path) took the
+# final database from +5.2 to -10.7 ps at SS.
+set new_cells [expr { $first_pass && (![info exists ::env(ECO_NEW_CELLS)] || $::env(ECO_NEW_CELLS) ne "0") }]
+set held {}
+for { set round 1 } { $round <= 3 } { incr round } {
+  repair_timing -setup -sequence vt_swap -repair_tns 100 -setup_margin $setup_margin
+  set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+  puts "ECO round $round: worst setup slack at SS after threshold swaps [format %.1f $setup_slack] ps"
+  # Hold misses that a slower flavour of a cell on the path mends need no
+  # new cell, so they are tried before the reroute below, and are listed
+  # with the setup swaps.
+  set hold_swapped [hold_vt_swaps $hold_margin 50 ECO]
+  puts "ECO $hold_swapped threshold swaps for hold, worst hold slack [format %.1f [worst_hold_slack]] ps over SS and FF"
+  set swaps {}
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $masters_before $name] && [dict get $masters_before $name] ne $master } {
+      if { [vt_free_name [dict get $masters_before $name]] eq [vt_free_name $master] } {
+        lappend swaps [list $name $master]
+      } else {
+        lappend resized [list $name [dict get $masters_before $name] $master]
+      }
     }
   }
+  puts "ECO [llength $swaps] threshold swaps, [llength $resized] other resizes"
+  if { [llength $resized] == 0 || ($new_cells && [worst_hold_slack] < 0) || $round == 3 } {
+    break
+  }
+  foreach change $resized {
+    lassign $change name before after
+    set inst [$block findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $before]
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+  puts "ECO round $round: [llength $resized] resizes undone and their cells held"
 }
-puts "ECO [llength $swaps] threshold swaps, [llength $resized] other resizes"
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 
 # SLEW, CAPACITANCE AND HOLD
 # Hold misses that the swaps leave get a delay cell each, and drivers over
@@ -135,7 +158,6 @@ puts "ECO [llength $swaps] threshold swaps, [llength $resized] other resizes"
 set eco_markers $route_markers
 set routed 0
 set hold_slack [worst_hold_slack]
-set new_cells [expr { $first_pass && (![info exists ::env(ECO_NEW_CELLS)] || $::env(ECO_NEW_CELLS) ne "0") }]
 if { $hold_slack < 0 && !$new_cells } {
   puts "ECO new cells left out (ECO_NEW_CELLS = 0): worst hold slack [format %.1f $hold_slack] ps stays"
 }
