@@ -126,12 +126,12 @@ carries (below).
      - ``pclk``
      - 4.5 ns
 
-In shift mode every port keeps at least 355 ps. Run r13 misses the fill inputs' setup at SS by up to 7.7 ps (README, Status). Every port is timed with a
+In shift mode every port keeps at least 355 ps. In Release 1.0 (run r14) the worst setup slack from an input at SS is -16.5 ps and the worst inside the block -31.1 ps (README, Status). Every port is timed with a
 BUFx2_ASAP7_75t_R driver and a 4 fF load, with 5% derates on cells and nets
 and 10% on the SRAM macros, whose views are typical only.
 
-Reference registers of the hand-off SDC on run r13's final database (the
-views of a release come from the release run):
+Reference registers of the hand-off SDC on run r14's final database, the
+Release 1.0 run:
 
 .. list-table::
    :header-rows: 1
@@ -143,18 +143,20 @@ views of a release come from the release run):
      - ``pclk`` reference register, latency
    * - func
      - SS
-     - ``u_prefetch.g_entry[1].entry_data[384]$_DFF_P_/CLK``, 544.5 ps
-     - ``u_apb.apb_word_address[0]$_DFFE_PP_/CLK``, 220.7 ps
+     - ``u_compute.u_gate_table.g_entry[92].value[14]$_DFF_P_/CLK``, 543.8 ps
+     - ``u_apb.apb_write_data[23]$_DFFE_PP_/CLK``, 223.4 ps
    * - func
      - FF
-     - ``u_compute.g_lane[1].u_lane.activations[199]$_DFF_P_/CLK``, 323.6 ps
-     - ``u_apb.apb_write_data[24]$_DFFE_PP_/CLK``, 135.2 ps
+     - ``u_prefetch.g_entry[0].entry_data[410]$_DFF_P_/CLK``, 323.2 ps
+     - ``u_apb.apb_write_data[23]$_DFFE_PP_/CLK``, 136.2 ps
    * - shift
      - SS
-     - ``u_compute.u_result_buffer.write_slot[0]$_SDFFE_PN0P_/CLK``, 549.9 ps
-     - ``u_apb.apb_word_address[0]$_DFFE_PP_/CLK``, 220.7 ps
-
-The shift mode's FF file is written the same way (``make views``).
+     - ``u_compute.u_gating.second_expert[0]$_SDFFE_PN0P_/CLK``, 549.9 ps
+     - ``u_apb.apb_write_data[23]$_DFFE_PP_/CLK``, 223.4 ps
+   * - shift
+     - FF
+     - ``u_sequencer.response_second_gate[4][1]$_SDFFCE_PN0P_/CLK``, 329.3 ps
+     - ``u_apb.apb_write_data[23]$_DFFE_PP_/CLK``, 136.2 ps
 
 Clocks and resets
 -----------------
@@ -167,7 +169,7 @@ must be low in functional operation. The block generates no clocks, and its
 clock gates are internal. The SRAMs are clocked ahead of the registers that
 drive them (Hortator-MOE specification, section Clock tree).
 
-Clock arrival at the registers' active edges on run r13's final database
+Clock arrival at the registers' active edges on run r14's final database
 (func mode, the hand-off session of each corner; SRAMs and clock gates left
 out, as the sign-off's helper does):
 
@@ -184,27 +186,27 @@ out, as the sign-off's helper does):
    * - ``clk``
      - SS
      - 10,939
-     - 544.5 ps
-     - 492.7, 580.9 ps
-     - 88.2 ps
+     - 543.8 ps
+     - 493.8, 576.3 ps
+     - 82.5 ps
    * - ``clk``
      - FF
      - 10,939
-     - 323.6 ps
-     - 293.5, 349.5 ps
-     - 56.1 ps
+     - 323.2 ps
+     - 295.3, 347.9 ps
+     - 52.6 ps
    * - ``pclk``
      - SS
      - 58
-     - 220.5 ps
-     - 183.1, 231.6 ps
-     - 48.5 ps
+     - 222.7 ps
+     - 185.1, 233.9 ps
+     - 48.8 ps
    * - ``pclk``
      - FF
      - 58
-     - 135.0 ps
-     - 113.7, 141.1 ps
-     - 27.4 ps
+     - 136.2 ps
+     - 114.8, 142.7 ps
+     - 27.8 ps
 
 The SRAMs are clocked ahead of their drivers by design, so they lie
 outside these spreads.
@@ -248,18 +250,18 @@ only):
      - Value
      - Run
    * - Power at TT, workload activity, 1.125 GHz
-     - 109.3 mW, 66.5 mW of it in the SRAMs at their fixed figures, 9.3 mW clock, 1.4 mW leakage
-     - r13 sign-off subset
+     - 109.4 mW, 66.5 mW of it in the SRAMs at their fixed figures, 9.4 mW clock, 1.4 mW leakage
+     - r14 sign-off
    * - Static IR drop, ``VDD``, from the 27 M7 pin shapes
-     - 1.12% (7.9 mV), 37% of the 3% share
-     - r11 sign-off
+     - 1.03% (7.23 mV), 34% of the 3% share
+     - r14 sign-off
    * - Static IR drop, ``VSS``, from the 27 M7 pin shapes
-     - 1.29% (9.0 mV), 43% of the 3% share
-     - r11 sign-off
+     - 0.98% (6.86 mV), 33% of the 3% share
+     - r14 sign-off
 
-The grid did not change after run r11, and IR drop was not run on run r13.
-With 1.29% taken in the block, the top's grid has 1.71% of each rail (12.0
-mV of 0.7 V) down to the block's M7 pins.
+With 1.03% taken in the block on ``VDD`` and 0.98% on ``VSS``, the top's
+grid has 1.97% of ``VDD`` (13.8 mV of 0.7 V) and 2.02% of ``VSS`` (14.1 mV)
+down to the block's M7 pins.
 
 Static IR drop adds across levels. The block's drop is measured from its
 M7 pins, each pin shape taken as an ideal source, so the top's drop down to
@@ -327,7 +329,7 @@ between corners, so take the file of the corner being timed.
 
 SPEF. Both corners' SPEF come from the platform's one set of extraction
 rules (``rcx_patterns.rules``, OpenROAD's ``extract_parasitics``), so the SS
-and FF files carry the same RC. On run r11's final database the SS view's SPEF, read with the func SDC, gave the sign-off's worst setup and hold slacks at SS (+4.16 and +4.44 ps against +4.2 and +4.4 ps), so it carries the RC that the sign-off timed with; on run r13 this comparison waits for a whole sign-off run.
+and FF files carry the same RC. On run r14's final database the SS view's SPEF, read with the func SDC, gave the sign-off's worst setup and hold slacks at SS (-31.07 and +20.15 ps against -31.071 and +20.15 ps), so it carries the RC that the sign-off timed with.
 
 Liberty. The models are written by ``write_timing_model`` from the
 functional SDC without its port driving cells, which would otherwise be
@@ -346,7 +348,7 @@ Estimates and what was not run
 - Device-level LVS was not run: the kit has no LVS deck for ASAP7. The
   sign-off traces the GDS metal to the cells' pins instead (opens and
   shorts).
-- The sign-off's DRC deck judges the windows that it runs (128 of the die's 638 windows in run r13),
+- The sign-off's DRC deck judges the windows that it runs (128 of the die's 638 windows in run r14),
   and the kit's known markers on stock cells are not judged.
 - No mirrored or rotated placement of the block was built or timed, and no
   top-level flat timing with two instances was run.
@@ -361,9 +363,10 @@ checks; ``make views`` alone rebuilds the views from the final database.
 Stages rerun only when the content of their inputs changes, and the thread
 counts are inputs, since OpenROAD's results depend on them.
 
-Stage times of run r13 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
-floorplan about 2 minutes, global placement 15.0, placement 5.4, clock
-tree 29.7, global route 3.5 and its repair 36.9, detailed route 111.0, ECO
-1.2 (threshold swaps only; with delay cells it routes everything again,
-about 110 minutes more), final 3.6. The views take about 25 minutes, and a
-whole sign-off run about 70 (run r11).
+Stage times of run r14 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
+floorplan about 2 minutes, global placement 8.3, placement 2.7, clock tree
+12.1, global route 1.4 and its repair 19.9, detailed route 48.7, ECO 52.0
+(two delay cells, so every net was routed again; threshold swaps alone
+take about a minute), final 2.1; the views took about 13 minutes and the
+whole sign-off run about 34, side by side with the own checks. The same
+stages took about twice as long in run r13.

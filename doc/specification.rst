@@ -642,8 +642,9 @@ are BUFx2.
 - After the tree the SDC is read again, because port budgets count from
   the registers' mean clock arrival, and setup is repaired at SS and hold
   at SS and FF, in up to four rounds while the worst hold slack improves.
-  Hold repair may use the kit's HB delay cells, which repair is otherwise
-  kept from.
+  Hold repair uses buffers first, whose steps of 12 to 16 ps at FF keep the
+  input ports' setup at SS, and then the kit's HB delay cells, which repair
+  is otherwise kept from, for what buffers leave (run r14c).
 
 The figures of each run (latency, skew, the SRAM arrivals against their
 drivers and the number of hold cells) are in the run records.
@@ -846,6 +847,10 @@ Layers and power grid
   setup slack keeps 50 ps. Swaps alone need no new wire, and they are made
   in a session without the global router, which would take the swapped
   cells' wires off.
+  Setup is repaired to a 5 ps margin. A resize that repair makes cannot be
+  made without new wires, so it is undone, its cell held, and the swaps
+  chosen again (run r14c). After the second full route below, a second
+  pass chooses the swaps again on the new wires (run r14b).
   ``ECO_NEW_CELLS=0`` keeps it to threshold swaps, without delay cells and
   the second full detailed route; it is part of the stage's hash, and run
   r13 used it for the session's time.

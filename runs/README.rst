@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 to r11 and r13, the final database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11 and r13 to r14c, the final database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -153,6 +153,36 @@ without taps or macros.
      - 0 after pass 5
      - 11,525 (tree)
      - `r13_make_signoff.rst`_
+   * - r14
+     - f15b51a; ``make signoff`` from a clean clone (Release 1.0)
+     - final, whole sign-off
+     - -31.1
+     - -604.2
+     - +1.6
+     - 0
+     - 0 after the ECO's second route
+     - 11,525 (tree)
+     - `r14_make_signoff.rst`_
+   * - r14b
+     - 869050c; second ECO pass on run r14's ECO database
+     - final
+     - -12.7
+     - -332.9
+     - +4.8
+     - 0
+     - 0
+     - as r14
+     - `r14_make_signoff.rst`_
+   * - r14c
+     - 869050c and ca557ba; from run r14's tree, hold repair with buffers first
+     - final, sign-off slack and electrical
+     - +5.2 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0
+     - 0
+     - 11,721 (tree)
+     - `r14_make_signoff.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst
@@ -166,6 +196,7 @@ without taps or macros.
 .. _r12_synthesis_names.rst: r12_synthesis_names.rst
 .. _r13a_pin_order.rst: r13a_pin_order.rst
 .. _r13_make_signoff.rst: r13_make_signoff.rst
+.. _r14_make_signoff.rst: r14_make_signoff.rst
 
 Run r10 first ran as a clean clone of commit d5d6943 built with ``make cts
 THREADS=3`` while run r9 routed; its route was killed (exit 137) in the
