@@ -126,12 +126,12 @@ carries (below).
      - ``pclk``
      - 4.5 ns
 
-In shift mode every port keeps at least 355 ps. In Release 1.0 (run r14) the worst setup slack from an input at SS is -16.5 ps and the worst inside the block -31.1 ps (README, Status). Every port is timed with a
+In shift mode every port keeps at least 355 ps. In Release 1.1 (run r16) the worst setup slack from an input at SS is +7.3 ps, to an output +54.0 ps, and the worst inside the block +7.1 ps; the worst hold slack from an input is +1.9 ps at FF (``apb_paddr[11]``). Every port is timed with a
 BUFx2_ASAP7_75t_R driver and a 4 fF load, with 5% derates on cells and nets
 and 10% on the SRAM macros, whose views are typical only.
 
-Reference registers of the hand-off SDC on run r14's final database, the
-Release 1.0 run:
+Reference registers of the hand-off SDC on run r16's final database, the
+Release 1.1 run:
 
 .. list-table::
    :header-rows: 1
@@ -143,20 +143,20 @@ Release 1.0 run:
      - ``pclk`` reference register, latency
    * - func
      - SS
-     - ``u_compute.u_gate_table.g_entry[92].value[14]$_DFF_P_/CLK``, 543.8 ps
-     - ``u_apb.apb_write_data[23]$_DFFE_PP_/CLK``, 223.4 ps
+     - ``u_scale_reader.g_lane[1].word_current[44]$_DFFE_PP_/CLK``, 541.7 ps
+     - ``u_apb.apb_word_address[0]$_DFFE_PP_/CLK``, 222.6 ps
    * - func
      - FF
-     - ``u_prefetch.g_entry[0].entry_data[410]$_DFF_P_/CLK``, 323.2 ps
-     - ``u_apb.apb_write_data[23]$_DFFE_PP_/CLK``, 136.2 ps
+     - ``u_compute.u_gate_table.g_entry[93].value[11]$_DFF_P_/CLK``, 322.8 ps
+     - ``u_apb.apb_word_address[7]$_DFFE_PP_/CLK``, 135.8 ps
    * - shift
      - SS
-     - ``u_compute.u_gating.second_expert[0]$_SDFFE_PN0P_/CLK``, 549.9 ps
-     - ``u_apb.apb_write_data[23]$_DFFE_PP_/CLK``, 223.4 ps
+     - ``u_sequencer.read_row_base[0]$_DFFE_PP_/CLK``, 546.4 ps
+     - ``u_apb.apb_word_address[0]$_DFFE_PP_/CLK``, 222.6 ps
    * - shift
      - FF
-     - ``u_sequencer.response_second_gate[4][1]$_SDFFCE_PN0P_/CLK``, 329.3 ps
-     - ``u_apb.apb_write_data[23]$_DFFE_PP_/CLK``, 136.2 ps
+     - ``u_compute.scaled_second$_DFF_P_/CLK``, 327.6 ps
+     - ``u_apb.apb_word_address[7]$_DFFE_PP_/CLK``, 135.8 ps
 
 Clocks and resets
 -----------------
@@ -169,7 +169,7 @@ must be low in functional operation. The block generates no clocks, and its
 clock gates are internal. The SRAMs are clocked ahead of the registers that
 drive them (Hortator-MOE specification, section Clock tree).
 
-Clock arrival at the registers' active edges on run r14's final database
+Clock arrival at the registers' active edges on run r16's final database
 (func mode, the hand-off session of each corner; SRAMs and clock gates left
 out, as the sign-off's helper does):
 
@@ -186,27 +186,27 @@ out, as the sign-off's helper does):
    * - ``clk``
      - SS
      - 10,939
-     - 543.8 ps
-     - 493.8, 576.3 ps
-     - 82.5 ps
+     - 541.7 ps
+     - 489.1, 578.4 ps
+     - 89.2 ps
    * - ``clk``
      - FF
      - 10,939
-     - 323.2 ps
-     - 295.3, 347.9 ps
-     - 52.6 ps
+     - 322.8 ps
+     - 292.0, 348.5 ps
+     - 56.5 ps
    * - ``pclk``
      - SS
      - 58
-     - 222.7 ps
-     - 185.1, 233.9 ps
-     - 48.8 ps
+     - 222.4 ps
+     - 185.1, 234.5 ps
+     - 49.3 ps
    * - ``pclk``
      - FF
      - 58
-     - 136.2 ps
-     - 114.8, 142.7 ps
-     - 27.8 ps
+     - 136.1 ps
+     - 114.7, 142.7 ps
+     - 28.0 ps
 
 The SRAMs are clocked ahead of their drivers by design, so they lie
 outside these spreads.
@@ -250,17 +250,17 @@ only):
      - Value
      - Run
    * - Power at TT, workload activity, 1.125 GHz
-     - 109.4 mW, 66.5 mW of it in the SRAMs at their fixed figures, 9.4 mW clock, 1.4 mW leakage
-     - r14 sign-off
+     - 109.9 mW, 66.5 mW of it in the SRAMs at their fixed figures, 9.4 mW clock, 1.4 mW leakage
+     - r16 sign-off
    * - Static IR drop, ``VDD``, from the 27 M7 pin shapes
-     - 1.03% (7.23 mV), 34% of the 3% share
-     - r14 sign-off
+     - 1.02% (7.16 mV), 34% of the 3% share
+     - r16 sign-off
    * - Static IR drop, ``VSS``, from the 27 M7 pin shapes
-     - 0.98% (6.86 mV), 33% of the 3% share
-     - r14 sign-off
+     - 0.96% (6.72 mV), 32% of the 3% share
+     - r16 sign-off
 
-With 1.03% taken in the block on ``VDD`` and 0.98% on ``VSS``, the top's
-grid has 1.97% of ``VDD`` (13.8 mV of 0.7 V) and 2.02% of ``VSS`` (14.1 mV)
+With 1.02% taken in the block on ``VDD`` and 0.96% on ``VSS``, the top's
+grid has 1.98% of ``VDD`` (13.8 mV of 0.7 V) and 2.04% of ``VSS`` (14.3 mV)
 down to the block's M7 pins.
 
 Static IR drop adds across levels. The block's drop is measured from its
@@ -329,7 +329,7 @@ between corners, so take the file of the corner being timed.
 
 SPEF. Both corners' SPEF come from the platform's one set of extraction
 rules (``rcx_patterns.rules``, OpenROAD's ``extract_parasitics``), so the SS
-and FF files carry the same RC. On run r14's final database the SS view's SPEF, read with the func SDC, gave the sign-off's worst setup and hold slacks at SS (-31.07 and +20.15 ps against -31.071 and +20.15 ps), so it carries the RC that the sign-off timed with.
+and FF files carry the same RC. On run r16's final database the SS view's SPEF, read with the func SDC, gave the sign-off's worst setup and hold slacks at SS (+7.13 and +12.24 ps against +7.133 and +12.244 ps), so it carries the RC that the sign-off timed with.
 
 Liberty. The models are written by ``write_timing_model`` from the
 functional SDC without its port driving cells, which would otherwise be
@@ -348,7 +348,7 @@ Estimates and what was not run
 - Device-level LVS was not run: the kit has no LVS deck for ASAP7. The
   sign-off traces the GDS metal to the cells' pins instead (opens and
   shorts).
-- The sign-off's DRC deck judges the windows that it runs (128 of the die's 638 windows in run r14),
+- The sign-off's DRC deck judges the windows that it runs (128 of the die's 638 windows in run r16),
   and the kit's known markers on stock cells are not judged.
 - No mirrored or rotated placement of the block was built or timed, and no
   top-level flat timing with two instances was run.
@@ -363,10 +363,17 @@ checks; ``make views`` alone rebuilds the views from the final database.
 Stages rerun only when the content of their inputs changes, and the thread
 counts are inputs, since OpenROAD's results depend on them.
 
-Stage times of run r14 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
-floorplan about 2 minutes, global placement 8.3, placement 2.7, clock tree
-12.1, global route 1.4 and its repair 19.9, detailed route 48.7, ECO 52.0
-(two delay cells, so every net was routed again; threshold swaps alone
-take about a minute), final 2.1; the views took about 13 minutes and the
-whole sign-off run about 34, side by side with the own checks. The same
-stages took about twice as long in run r13.
+Stage times of run r16 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
+floorplan about 1 minute, global placement 6.8, placement 2.6, clock tree
+12.3, global route 0.9 and its repair 16.1, detailed route 44.0, ECO 0.6
+(threshold swaps alone; an ECO that adds cells routes every net again,
+48.5 minutes in run r14), final 2.1; the views, the whole sign-off run
+(about 32 minutes) and the own checks then ran side by side, 2 hours 6
+minutes in all.
+
+A rebuild repeats the layout up to the clock tree stage only. From the same
+inputs, ``optimize_mirroring`` at the end of the tree stage gave a
+different result in runs r15 and r16, and their routed slacks differed by
+several picoseconds (``runs/r15_r16_make_signoff.rst``). A rebuilt final
+database is therefore not the release's, and its ``make signoff`` must pass
+again before its views are used.
