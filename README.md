@@ -67,7 +67,7 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check and the single-cycle path check on the global placement; the single-cycle check's bad-input test; both lane counts, the four-state reset simulation and the reference model tests. 658 s on a clean clone of commit `66424eb` with an empty HOME, beside run r16's clock tree and global route (passed) |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check and the single-cycle path check on the global placement; the single-cycle check's bad-input test; both lane counts, the four-state reset simulation and the reference model tests. 601 s on a clean clone of commit `374ad90` with an empty HOME (passed) |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make final` | The clock tree, routing, the ECO on the routed database, fill and GDS |
 | `make views` | The hand-off views from the final database (integration notes, section Hand-off views) |
@@ -128,8 +128,9 @@ Closed (each with its run or commit):
   check passed in it (Release 1.1).
 - Hand-off views from the release run, with the hand-off SDC for each mode
   and corner read back without the sign-off's helper.
-- CI: `.ci/run` passed in 658 s on a clean clone of commit `66424eb`
-  with an empty HOME.
+- CI: `.ci/run` passed in 601 s on a clean clone of commit `374ad90`
+  with an empty HOME (and in 658 s on commit `66424eb`, beside run r16's
+  clock tree and global route).
 
 Open, and known weaknesses (none is a sign-off miss):
 
