@@ -14,7 +14,7 @@ export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR ECO_NEW_CELLS
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan gpl place cts route eco final views picture ci signoff signoff-run own-checks bench early check-gpl check-final single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x reference-model clean FORCE
+.PHONY: reports path-classes hold-cells synth floorplan gpl place cts route eco final views views-record view-hashes view-hashes-test gds-dates-test step-hashes picture ci signoff signoff-run own-checks bench early check-gpl check-final single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x reference-model clean FORCE
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -32,9 +32,11 @@ PLACE_INPUTS := $(BUILD_DIR)/3_gpl.odb $(FLOW_DIR)/place.tcl $(COMMON_INPUTS)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(COMMON_INPUTS)
 ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
-FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(FLOW_DIR)/final.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
+FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(FLOW_DIR)/final.tcl $(FLOW_DIR)/routing.tcl \
+  $(FLOW_DIR)/gds_dates.py $(COMMON_INPUTS)
 VIEWS_INPUTS := $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/views.tcl $(FLOW_DIR)/view_corner.tcl \
-  $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff_figures.tcl $(FLOW_DIR)/check_handoff_sdc.tcl $(COMMON_INPUTS)
+  $(FLOW_DIR)/routing.tcl $(FLOW_DIR)/handoff_sdc.tcl $(FLOW_DIR)/handoff_figures.tcl $(FLOW_DIR)/check_handoff_sdc.tcl \
+  $(COMMON_INPUTS)
 
 # CONTENT HASHES
 # A stage depends on its hash file, which is rewritten only when the sha256 of
@@ -146,6 +148,42 @@ $(VIEWS) &: $(HASH_DIR)/views.sha256
 	done; done
 	@for view in $(VIEWS); do test -s $$view || { echo "views: $$view was not written" >&2; exit 1; }; done
 
+# RELEASED VIEWS
+# views/ holds the hand-off views that fit the repository (LEF, Liberty at
+# SS and FF, the hand-off SDC of each mode and corner, the netlist), which
+# the sign-off's rebuilt check compares with the ones just built, and
+# views/hortator.sha256, the SHA-256 of every view, the GDS and the SPEF
+# among them, which view-hashes compares a rebuild's files with.
+# views-record writes both from build/views after a release run.
+RECORDED_VIEWS := $(addprefix $(DESIGN),.lef .v _ss.lib _ff.lib _func_ss.sdc _func_ff.sdc _shift_ss.sdc _shift_ff.sdc)
+VIEW_MANIFEST := views/$(DESIGN).sha256
+
+views-record: $(VIEWS)
+	@mkdir -p views
+	for view in $(RECORDED_VIEWS); do cp $(VIEWS_DIR)/$$view views/$$view; done
+	cd $(VIEWS_DIR) && sha256sum $(notdir $(VIEWS)) > $(CURDIR)/$(VIEW_MANIFEST)
+
+view-hashes: $(VIEWS)
+	bash tests/view_hashes/check.sh $(VIEW_MANIFEST) $(VIEWS_DIR) | tee $(LOG_DIR)/view_hashes.log
+
+# The hash check must fail on a changed, a missing and an unlisted file.
+view-hashes-test:
+	bash tests/view_hashes/run.sh build/view_hashes_test
+
+# The GDS date clearing must keep every other byte and stop on a cut file.
+gds-dates-test:
+	python3 tests/gds_dates/run.py build/gds_dates_test
+
+# STEP HASHES
+# Every stage writes the SHA-256 of its database after each step
+# (reports/hashes_<stage>.txt); this gathers them in stage order, for
+# comparing two builds.
+STAGES := floorplan gpl place cts route
+step-hashes:
+	@for stage in $(STAGES); do cat $(BUILD_DIR)/reports/hashes_$$stage.txt; done
+	@cd $(BUILD_DIR) && sha256sum 1_synth.v 2_floorplan.odb 3_gpl.odb 3_place.odb 4_cts.odb 5_route.odb 5_route.spef \
+	  5_eco.odb 5_eco.spef 6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef
+
 # CHECKS
 # CI judges the database from global placement, before legalisation;
 # make signoff judges the final one.
@@ -189,30 +227,44 @@ reference-model:
 	python3 tests/run_reference_model_tests.py
 
 # CI stops the flow at global placement.
-ci: bench gpl early check-gpl single-cycle single-cycle-test lanes reset-x reference-model
+ci: bench gpl early check-gpl single-cycle single-cycle-test lanes reset-x reference-model view-hashes-test gds-dates-test
 
 # FULL SIGN-OFF
-# Every stage to the final database, then the views, the whole signoff run
-# with its figures recorded in runs/signoff.csv, and the project's own
-# checks side by side. Each part runs even when another fails, and make
-# names the ones that failed.
-OWN_CHECKS := check-final single-cycle-final scan-shift reset-x lanes reference-model
+# Every stage to the final database, then the views (which the sign-off's
+# rebuilt check reads), then side by side the whole signoff run with its
+# figures recorded in runs/signoff.csv, the project's own checks, the
+# picture and the record's reports. Each of those runs even when another
+# fails, and make names the ones that failed.
+OWN_CHECKS := check-final single-cycle-final scan-shift reset-x lanes reference-model view-hashes
 
-signoff-run: final
+# The sign-off's rebuilt check reads the views just built.
+signoff-run: final $(VIEWS)
 	signoff run $(SIGNOFF_CONFIG) --record
 
-own-checks: final
+own-checks: final $(VIEWS)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi
 
+# REPORTS FOR THE RUN RECORD
+# The worst setup endpoints by path class, and the hold cells by path class
+# with their area and power at TT.
+reports: path-classes hold-cells
+
+path-classes: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/report_path_classes.tcl
+	$(OPENROAD) $(FLOW_DIR)/report_path_classes.tcl > $(BUILD_DIR)/reports/path_classes.txt
+
+hold-cells: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/report_hold_cells.tcl
+	LIB_CORNERS="tt TT" $(OPENROAD) $(FLOW_DIR)/report_hold_cells.tcl > $(BUILD_DIR)/reports/hold_cells.txt
+
 picture: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/layout_picture.tcl
 	$(OPENROAD) $(FLOW_DIR)/layout_picture.tcl | tee $(LOG_DIR)/picture.log
 
 signoff: final
-	$(MAKE) --no-print-directory -k -j3 views signoff-run own-checks picture
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory -k -j3 signoff-run own-checks picture reports
 
 clean:
 	rm -rf $(BUILD_DIR) $(VIEWS_DIR)

@@ -906,6 +906,76 @@ down. LVT is unrestricted. Synthesis maps to LVT and leaves SLVT to timing
 repair, and the 600 ps lane stage budget is chosen so that the lanes close
 without broad use of SLVT.
 
+Integration margin
+------------------
+
+The NPU carries two engines, and the chip is timed flat, with the block's
+cells and wires among the top level's. The sign-off command's guide to
+closing notes that, on ASAP7, hold inside a block reads 4 to 6 ps worse in
+flat timing at the top than in the block alone, and the top level's wires
+and loads cost setup in the same way. A layout that passes with a fraction
+of a ps in hand therefore passes alone and fails at the top. The block is
+released with a margin over the sign-off's bars:
+
+- setup at least +10 ps at SS in ``func``;
+- hold at least +5 ps at every corner in both modes;
+- both single-cycle paths intact (Pipeline);
+- placed standard cells inside the planned 80,000 +-10% (opening section).
+
+The flow aims its repairs at this margin: the global-route repair keeps
+margins that cover the largest shifts that the detailed route has made
+since run r14 (``flow/route.tcl``), and the ECO swaps threshold voltage to
+1 ps above the margin (``flow/eco.tcl``). The margin is the project's own
+aim, not a bar of the sign-off command: a release that misses it names the
+paths that limit it.
+
+Hold cells by path class
+------------------------
+
+Hold repair chooses the cell by the room that a path has for setup
+(``flow/setup.tcl``, HOLD REPAIR BY PATH CLASS). Paths that keep several
+hundred ps of setup, inside ``pclk`` (250 ps of hold uncertainty) and from
+the APB inputs above all, get HB4xp67 delay cells, about 40 ps each at FF.
+Paths where setup is tight, the fill input ports' window between setup at
+SS and hold at FF and the bank inputs, get BUFx2 buffers, which fit a path
+to within a few ps. ``flow/report_hold_cells.tcl`` counts the hold cells
+of a database by class, with their area and an estimate of their power at
+TT.
+
+Reproducible build
+------------------
+
+Two builds of one commit at the pinned thread counts (``THREADS`` 8,
+``ROUTE_THREADS`` 12) must give the same bytes: database, DEF, netlist,
+GDS and SPEF. Every stage writes the SHA-256 of its database after each
+step (``reports/hashes_<stage>.txt``; ``make step-hashes`` gathers them),
+so that the first step at which two builds part can be named. The GDS and
+SPEF writers stamp the time of writing, and the flow clears those stamps
+(``flow/gds_dates.py``, and the SPEF's ``*DATE`` line), so that equal
+layouts give equal files.
+
+The views that fit the repository (LEF, Liberty at SS and FF, the hand-off
+SDC of each mode and corner, the netlist) are committed in ``views/`` by
+``make views-record`` from a release run, and the sign-off's rebuilt check
+compares every rebuild's views with them. The GDS and the SPEF are too
+large to commit; ``views/hortator.sha256`` holds the SHA-256 of every view,
+and ``make view-hashes`` (part of ``make signoff``) compares a rebuild's
+files with it.
+
+Synthesis of the register arrays
+--------------------------------
+
+Synthesis maps the RTL's unpacked arrays to flops word by word. Its read
+multiplexers span the next power of two above an array's depth, and seven
+arrays have a depth that is not a power of two: the prefetch queue's three
+entries (pending slots, block, lane, beat, last flag) and the merge's three
+lanes of hold registers at ``LANES`` = 3. Their index registers count from
+zero to the depth less one and wrap, so the words past the depth are never
+read. The mapping leaves those words undriven, and the synthesis script
+ties them to zero, which the RTL's out-of-range read (X) allows; the check
+after the mapping then finds no undriven wire. The sign-off's structure
+check reads the final netlist and reports no undriven net or pin.
+
 What we measure ourselves
 -------------------------
 

@@ -27,6 +27,7 @@ puts "CTS SRAM clock pins taken off the tree: [llength $sram_pins]"
 clock_tree_synthesis -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
   -sink_clustering_enable -repair_clock_nets \
   -macro_clustering_size 4 -macro_clustering_max_diameter 30
+step_hash cts clock_tree_synthesis
 set_propagated_clock [all_clocks]
 
 # The few pclk registers lie across the whole block, and the tree builder's
@@ -34,6 +35,7 @@ set_propagated_clock [all_clocks]
 # 50 um.
 estimate_parasitics -placement
 repair_clock_nets -max_wire_length 50
+step_hash cts repair_clock_nets
 
 # CLOCK TREE WALK
 # Nodes are the tree's buffers and the clock gates, leaves the registers'
@@ -155,6 +157,7 @@ foreach pass {1 2} {
     }
   }
   puts "CTS balance pass $pass: $delay_count delay buffers"
+  step_hash cts "balance_pass_$pass"
 }
 estimate_parasitics -placement
 
@@ -249,6 +252,7 @@ foreach pin $sram_pins {
   place_at $tail $pin_x $pin_y
   dict set sram_chains $macro [list $pin $drivers $head $nearest]
 }
+step_hash cts sram_taps
 
 # Twice, since the trunk's length changes with the tap.
 foreach pass {1 2} {
@@ -283,6 +287,7 @@ foreach pass {1 2} {
     dict set sram_chains $macro [list $pin $drivers $head $tap]
   }
 }
+step_hash cts sram_tap_moves
 
 # A BUFx2 in a chain is faster than the tree's average step, so the steps
 # are added in rounds until each pin is within half a step of its target.
@@ -297,6 +302,7 @@ foreach pass {1 2 3} {
     }
   }
 }
+step_hash cts sram_delay_steps
 estimate_parasitics -placement
 set tree_minutes [format %.1f [expr { ([clock seconds] - $start_time) / 60.0 }]]
 puts "CTS tree built in $tree_minutes min"
@@ -382,17 +388,21 @@ foreach corner {ss ff} {
 close $stream
 
 set repair_start [clock seconds]
-repair_timing -setup -repair_tns 100
+on_one_thread repair_timing -setup -repair_tns 100
+step_hash cts repair_timing_setup
 set cells_before_hold [llength [$block getInsts]]
 # Most hold fixes sit on input ports, whose min delay counts from the mean
 # clock arrival, and on pclk paths with their 250 ps of hold uncertainty.
 repair_hold 10 CTS
+step_hash cts repair_hold
 set hold_buffers [expr { [llength [$block getInsts]] - $cells_before_hold }]
 puts "CTS repair took [format %.1f [expr { ([clock seconds] - $repair_start) / 60.0 }]] min, $hold_buffers hold buffers"
 
 # LEGALISATION
 detailed_placement -max_displacement 60
-optimize_mirroring
+step_hash cts detailed_placement
+on_one_thread optimize_mirroring
+step_hash cts optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
@@ -411,4 +421,5 @@ puts "CTS runtime $cts_minutes min"
 
 # SUPPLY CONNECTIONS
 global_connect
+step_hash cts global_connect
 write_db $build_dir/4_cts.odb

@@ -64,8 +64,12 @@ puts "ECO before: setup [format %.1f $setup_slack] ps at SS, hold [format %.1f $
 # the flow's timing and -7.7 ps in the sign-off's, on the same fill port
 # path; the reference register of the port budgets and the extraction are
 # each the sign-off's own there.
-set hold_margin 5
-set setup_margin 5
+#
+# The margins sit 1 ps above the block's integration margin (setup +10 ps
+# at SS, hold +5 ps at every corner; specification, section Integration
+# margin): run r16's ECO view and its sign-off agreed within 0.1 ps.
+set hold_margin 6
+set setup_margin 11
 if { $setup_slack >= $setup_margin && $hold_slack >= $hold_margin && $electrical == 0 && $route_markers == 0 } {
   puts "ECO nothing to repair"
   write_db $build_dir/5_eco.odb
@@ -104,7 +108,7 @@ foreach inst [$block getInsts] {
 set new_cells [expr { $first_pass && (![info exists ::env(ECO_NEW_CELLS)] || $::env(ECO_NEW_CELLS) ne "0") }]
 set held {}
 for { set round 1 } { $round <= 3 } { incr round } {
-  repair_timing -setup -sequence vt_swap -repair_tns 100 -setup_margin $setup_margin
+  on_one_thread repair_timing -setup -sequence vt_swap -repair_tns 100 -setup_margin $setup_margin
   set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
   puts "ECO round $round: worst setup slack at SS after threshold swaps [format %.1f $setup_slack] ps"
   # Hold misses that a slower flavour of a cell on the path mends need no

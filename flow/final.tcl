@@ -55,6 +55,9 @@ set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
 exec klayout -zz -rd design_name=hortator -rd in_def=$build_dir/6_final.def -rd in_files=[join $gds_files] \
   -rd seal_file= -rd layer_map= -rd out_file=$build_dir/6_final.gds -rd tech_file=$build_dir/klayout.lyt \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+# The writer dates the library and each structure; the dates are cleared
+# so that a rebuild gives the same bytes (flow/gds_dates.py).
+exec python3 $flow_dir/gds_dates.py $build_dir/6_final.gds >@ stdout 2>@ stderr
 
 # PICTURE
 # The routed block from M4 up, without fill, supply nets or vias, so that
@@ -75,7 +78,7 @@ save_image -area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_micron
 # Parasitics are extracted with the platform's rules and read per corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+write_undated_spef $build_dir/6_final.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_final.spef
 }

@@ -410,6 +410,7 @@ pdngen
 
 # DATABASE AND PICTURE
 set_block_routing_layers
+step_hash floorplan end
 write_db $build_dir/2_floorplan.odb
 source $flow_dir/png.tcl
 save_layout_image $reports_dir/floorplan.png true

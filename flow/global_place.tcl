@@ -25,7 +25,9 @@ set density [format %.2f [expr { min(0.70, $cell_area / $row_area + 0.10) }]]
 puts "PLACE cell area [format %.1f $cell_area] um2 over [format %.1f $row_area] um2 of rows, density target $density"
 
 global_placement -timing_driven -routability_driven -density $density
+step_hash gpl global_placement
 source $flow_dir/scan_stitch.tcl
+step_hash gpl scan_stitch
 set gpl_minutes [format %.1f [expr { ([clock seconds] - $start_time) / 60.0 }]]
 puts "GLOBAL PLACE runtime $gpl_minutes min"
 report_core_figures "GLOBAL PLACE"

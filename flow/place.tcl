@@ -12,6 +12,7 @@ set start_time [clock seconds]
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+step_hash place buffer_ports
 
 # Each port buffer moves onto its pin, so that the port drives almost no wire.
 # The north pins stand 84 um above the logic, across the bank row, and their
@@ -33,31 +34,39 @@ foreach bterm [$block getBTerms] {
   incr moved
 }
 puts "PLACE port buffers moved onto their pins: $moved"
+step_hash place port_buffers_moved
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
+step_hash place repair_design
 read_sdc constraints/hortator_func.sdc
 
 # LEGALISATION
 # A few cells end global placement over a macro or the notch, further from a
 # free site than the default search of 27 um reaches.
 detailed_placement -max_displacement 60
+step_hash place detailed_placement
 
 # Legalisation stretches a few repaired nets again, which a second short
 # repair takes back.
 estimate_parasitics -placement
 repair_design
+step_hash place repair_design_2
 detailed_placement -max_displacement 60
-optimize_mirroring
+step_hash place detailed_placement_2
+on_one_thread optimize_mirroring
+step_hash place optimize_mirroring
 
 # SETUP REPAIR
 # Sizing and buffering of the paths that the netlist's wire load left short,
 # chiefly the fill write data from the east wing to the banks. Hold waits for
 # the clock tree.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -skip_pin_swap
+on_one_thread repair_timing -setup -setup_margin 10 -skip_pin_swap
+step_hash place repair_timing
 detailed_placement -max_displacement 60
+step_hash place detailed_placement_3
 check_placement -verbose
 set place_minutes [format %.1f [expr { ([clock seconds] - $start_time) / 60.0 }]]
 puts "PLACE runtime $place_minutes min"
@@ -80,6 +89,7 @@ report_core_figures PLACE
 # SUPPLY CONNECTIONS
 # Repair and port buffers join the grid here.
 check_supply_connections PLACE
+step_hash place global_connect
 
 write_db $build_dir/3_place.odb
 save_layout_image $reports_dir/place.png false

@@ -17,14 +17,7 @@ source $::env(FLOW_DIR)/setup.tcl
 source $flow_dir/routing.tcl
 set ::clock_tree_built 1
 
-set db $build_dir/6_final.odb
-set spef $build_dir/6_final.spef
-if { [info exists ::env(CHECK_DB)] } {
-  set db $::env(CHECK_DB)
-}
-if { [info exists ::env(CHECK_SPEF)] } {
-  set spef $::env(CHECK_SPEF)
-}
+lassign [report_database] db spef
 # CHECK_SPEF = global takes the global router's parasitics of a database
 # before detailed routing.
 if { $spef eq "global" } {

@@ -15,6 +15,7 @@ set_route_layer_adjustments
 file delete $reports_dir/congestion.rpt $reports_dir/route_drc.rpt $reports_dir/congestion_repair_design.rpt \
   $reports_dir/congestion_repair_timing.rpt $reports_dir/congestion_repair_slew.rpt
 global_route -congestion_report_file $reports_dir/congestion.rpt -congestion_iterations 50 -allow_congestion -verbose
+step_hash route global_route
 write_guides $build_dir/route.guide
 write_db $build_dir/5_1_grt.odb
 
@@ -62,18 +63,44 @@ puts "ROUTE global route done in [format %.1f [expr { ([clock seconds] - $start_
 # than slew, and keeps a margin of 25%.
 set slew_margin 35
 set cap_margin 25
+
+# Setup and hold are repaired here with margins for the detailed route,
+# which moves the slacks that these estimates give. The worst setup at SS
+# and hold at FF after this repair and after the detailed route were:
+#   run r14c   setup  -5.7 to -24.9 ps (-19.2)   hold +4.6 to -0.4 ps  (-5.0)
+#   run r15    setup  -3.5 to -21.7 ps (-18.2)   hold +9.1 to +1.1 ps  (-8.0)
+#   run r16    setup  -1.0 to -13.0 ps (-12.0)   hold +9.2 to -6.7 ps (-15.9)
+#   run r16b   setup  -1.9 to -23.0 ps (-21.1)   hold +9.2 to -1.1 ps (-10.3)
+# (run r16b is a clean-clone rebuild of run r16's design files; runs/README.rst).
+# The setup margin covers the largest setup shift, so that the detailed
+# route lands at about zero or above and the ECO's threshold swaps take the
+# rest to the integration margin (+10 ps at SS; specification, section
+# Integration margin). The largest hold shift, 15.9 ps in run r16, was on a
+# pclk path, which the repair's first pass gives 15 ps more margin than the
+# rest (setup.tcl, HOLD REPAIR BY PATH CLASS); the other shifts were 5.0 to
+# 10.3 ps. The hold margin covers those with the +5 ps of the integration
+# margin on top. The buffers on tight paths keep 10 ps of
+# setup, so that hold repair does not spend what the setup margin bought.
+set grt_setup_margin 22
+set grt_hold_margin 15
+set grt_hold_setup_margin 10
 set repair_start [clock seconds]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/grt_electrical_before.rpt
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+step_hash route repair_design
 global_route -start_incremental
 detailed_placement -max_displacement 60
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_design.rpt
+step_hash route incremental_route_1
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
-repair_hold 10 ROUTE
+on_one_thread repair_timing -setup -repair_tns 100 -setup_margin $grt_setup_margin
+step_hash route repair_timing_setup
+repair_hold $grt_hold_margin ROUTE $grt_hold_setup_margin
+step_hash route repair_hold
 global_route -start_incremental
 detailed_placement -max_displacement 60
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_timing.rpt
+step_hash route incremental_route_2
 estimate_parasitics -global_routing
 
 # Setup and hold repair and the new routes after them can leave nets over
@@ -81,9 +108,11 @@ estimate_parasitics -global_routing
 # 372 ps at SS against 320. Slew and capacitance are therefore repaired a
 # second time.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+step_hash route repair_design_2
 global_route -start_incremental
 detailed_placement -max_displacement 60
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_repair_slew.rpt
+step_hash route incremental_route_3
 check_placement -verbose
 estimate_parasitics -global_routing
 set repaired_overflow [expr { [count_markers $reports_dir/congestion_repair_design.rpt] \
@@ -110,6 +139,7 @@ write_db $build_dir/5_1_grt.odb
 # marker report is also written every second pass.
 set detail_start [clock seconds]
 detailed_route -output_drc $reports_dir/route_drc.rpt -drc_report_iter_step 2 -droute_end_iter 10 -verbose 1
+step_hash route detailed_route
 # An empty report stands for a route without markers, so that the ECO can
 # tell it from a route that never ran.
 if { ![file exists $reports_dir/route_drc.rpt] } {

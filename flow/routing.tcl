@@ -30,6 +30,35 @@ proc count_markers { report } {
   return $count
 }
 
+# DATABASE OF A REPORT
+# The final database and its parasitics, or CHECK_DB and CHECK_SPEF.
+proc report_database { } {
+  set db $::build_dir/6_final.odb
+  set spef $::build_dir/6_final.spef
+  if { [info exists ::env(CHECK_DB)] } {
+    set db $::env(CHECK_DB)
+  }
+  if { [info exists ::env(CHECK_SPEF)] } {
+    set spef $::env(CHECK_SPEF)
+  }
+  return [list $db $spef]
+}
+
+# UNDATED PARASITICS
+# write_spef puts the time of writing on its *DATE line, so two builds of
+# one layout give files that differ there alone. The line is cleared, so
+# that a rebuild can be compared with a released file byte for byte.
+proc write_undated_spef { file } {
+  write_spef $file
+  exec sed -i {1,20s/^\*DATE .*/*DATE ""/} $file
+  set stream [open $file]
+  set head [read $stream 4096]
+  close $stream
+  if { ![string match "*\n\*DATE \"\"\n*" $head] } {
+    error "SPEF: no *DATE line was cleared in $file"
+  }
+}
+
 # ROUTED DATABASE AND PARASITICS
 # The database is written before extraction, which drops the router's
 # patches. One extraction serves both corners, since ASAP7 has one rule
@@ -39,7 +68,7 @@ proc write_routed_stage { odb_name spef_name } {
   write_db $::build_dir/$odb_name
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::build_dir/$spef_name
+  write_undated_spef $::build_dir/$spef_name
   foreach corner {ss ff} {
     read_spef -corner $corner $::build_dir/$spef_name
   }

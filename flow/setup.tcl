@@ -18,10 +18,15 @@ foreach sram $sram_masters {
 }
 
 # LIBERTY AT SS AND FF
+# A report may ask for other corners (LIB_CORNERS="tt TT" for power).
 source $platform_dir/liberty_suppressions.tcl
-define_corners ss ff
+set lib_corners {ss SS ff FF}
+if { [info exists ::env(LIB_CORNERS)] } {
+  set lib_corners $::env(LIB_CORNERS)
+}
+define_corners {*}[dict keys $lib_corners]
 set lib_dir $platform_dir/lib/NLDM
-foreach {corner tag} {ss SS ff FF} {
+foreach {corner tag} $lib_corners {
   foreach vt $vt_tags {
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
     read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz
@@ -36,7 +41,11 @@ foreach {corner tag} {ss SS ff FF} {
 }
 
 # CELLS KEPT FROM REPAIR
-set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Repair may size the scan flops (SDFHx1 to x4 share their pins), which it
+# never inserts. Run r16's worst setup path started on an SDFHx1 whose
+# clock-to-output took 114 ps at SS into five loads, and the flops were kept
+# from repair until this release. The falling-edge scan flops stay out.
+set dont_use_patterns {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*}
 proc apply_dont_use { patterns } {
   foreach pattern $patterns {
     set cells [get_lib_cells -quiet */$pattern]
@@ -135,41 +144,125 @@ proc worst_hold_slack { } {
   return $worst
 }
 
-# HOLD REPAIR
-# Hold is repaired in two passes. The first uses buffers only. A buffer
-# gives 12 to 16 ps at FF, so a path is mended to within a few ps of its
-# margin; one HB4xp67 gives about 40 ps at FF and 100 to 130 ps at SS, and a
-# path that needs a little more than one of them gets two. On the fill
-# input ports this overshoot cost the setup at SS that run r13 missed: their
-# budgets count from the reference register's clock, which gets the late
-# latency for setup and the early one for hold without reconvergence credit
-# against the capture clock (76 ps at SS and 48 ps at FF in run r14's tree),
-# so the ports have a narrow window between setup at SS and hold at FF. The
-# second pass lets in the platform's HB delay cells, which repair otherwise
-# keeps out, for paths that buffers leave short, such as the pclk scan
-# chain with its 250 ps of hold uncertainty. Repair gives up on a path after a few cells (RSZ-0064), so each pass is
-# called again while the worst slack improves.
-proc repair_hold_rounds { margin stage pass } {
+# HOLD REPAIR BY PATH CLASS
+# A hold cell is chosen by the room that the path has for setup.
+#
+# Delay cells where setup has room. One HB4xp67 gives about 40 ps at FF
+# and 100 to 130 ps at SS, where a BUFx2 gives 11 to 16 ps at FF: run r16's
+# pclk paths (250 ps of hold uncertainty) and APB input paths, which keep
+# some 9 ns of setup, carried chains of 16 to 22 BUFx2 each. The first pass
+# lets in the delay cells and asks repair to keep hold_setup_room of setup
+# on every path that it delays (repair checks each cell's delay at SS
+# against the path's setup slack less that margin, and takes the cell back
+# when the worst setup slack falls below it), so the delay cells go only to
+# paths that keep several hundred ps of setup: inside pclk, from the APB
+# inputs, and any clk path with that room.
+#
+# Paths inside pclk get pclk_hold_extra more hold margin in that pass, by a
+# pclk-to-pclk hold uncertainty that much above the SDC's for the pass
+# alone. Run r16's worst hold after the detailed route was on such a path
+# (u_apb.apb_request to u_apb.apb_write_data[1], -6.7 ps at FF, from at
+# least +9.2 ps after the global-route repair), and so was its worst hold
+# at sign-off (apb_paddr[11] to u_apb.apb_word_address[7], +1.9 ps at FF).
+# Their setup pays nothing for it. A margin of 25 ps on every path with room
+# instead took 9,610 delay cells at the tree stage (an experiment on run
+# r16's tree), most of them on clk paths that held already.
+#
+# Buffers where setup is tight. The second pass mends the rest with
+# buffers, which fit a path to within a few ps of its margin: the fill
+# input ports, whose budgets count from the reference register's clock
+# (late latency for setup, early for hold, without reconvergence credit
+# against the capture clock), have a narrow window between setup at SS and
+# hold at FF, and a delay cell's 100 to 130 ps at SS cost run r13 its setup
+# there. This pass keeps setup_margin of setup.
+#
+# A last pass lets the delay cells in again at the caller's margins for
+# what buffers leave. Repair gives up on a path after a few cells
+# (RSZ-0064), so each pass is called again while it adds cells, up to four
+# rounds.
+set hold_setup_room 300
+set pclk_hold_extra 15
+
+# The SDC's hold uncertainty of a clock, in ps.
+proc sdc_hold_uncertainty { clock } {
+  set stream [open constraints/hortator_func.sdc]
+  set text [read $stream]
+  close $stream
+  if { ![regexp "\nset_clock_uncertainty -hold (\\S+) \\\[get_clocks $clock\\\]" $text -> value] } {
+    error "HOLD: no hold uncertainty for $clock in constraints/hortator_func.sdc"
+  }
+  return $value
+}
+
+proc repair_hold_rounds { margin stage pass setup_margin } {
+  set block [ord::get_db_block]
   for { set round 1 } { $round <= 4 } { incr round } {
     set before [worst_hold_slack]
-    if { $before >= 0 } {
-      break
-    }
-    repair_timing -hold -hold_margin $margin
-    set after [worst_hold_slack]
-    puts "$stage hold $pass round $round: worst hold slack over SS and FF [format %.1f $before] to [format %.1f $after] ps"
-    if { $after <= $before } {
+    set cells_before [llength [$block getInsts]]
+    on_one_thread repair_timing -hold -hold_margin $margin -setup_margin $setup_margin
+    set added [expr { [llength [$block getInsts]] - $cells_before }]
+    puts "$stage hold $pass round $round: $added cells, worst hold slack over SS and FF\
+      [format %.1f $before] to [format %.1f [worst_hold_slack]] ps"
+    if { $added == 0 } {
       break
     }
   }
 }
 
-proc repair_hold { margin stage } {
-  repair_hold_rounds $margin $stage buffers
+proc repair_hold { margin stage { setup_margin 0 } } {
   set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+  set pclk [get_clocks pclk]
   unset_dont_use $delay_cells
-  repair_hold_rounds $margin $stage "delay cells"
+  set_clock_uncertainty -from $pclk -to $pclk -hold [expr { [sdc_hold_uncertainty pclk] + $::pclk_hold_extra }]
+  repair_hold_rounds $margin $stage "delay cells with setup room" $::hold_setup_room
+  unset_clock_uncertainty -from $pclk -to $pclk -hold
   set_dont_use $delay_cells
+  repair_hold_rounds $margin $stage buffers $setup_margin
+  unset_dont_use $delay_cells
+  repair_hold_rounds $margin $stage "delay cells" $setup_margin
+  set_dont_use $delay_cells
+}
+
+# ONE THREAD
+# Two commands of the installed OpenROAD (26Q2) do not repeat at several
+# threads from one database, and repeat at one:
+# - optimize_mirroring gave 9 cells other orientations in two runs at 7
+#   threads from run r16's tree (the same HPWL to 0.1 um), and the same
+#   bytes in three runs at one thread, in seconds;
+# - repair_timing -setup gave other bytes in one of six runs at 7 threads
+#   from run r16's tree (with the same log and slacks), and at one thread
+#   the same bytes as the other runs at 7.
+# Both therefore run at one thread, and so does every other repair_timing
+# (hold, and the ECO's threshold swaps), which shares its code. At one
+# thread the tree stage's setup repair took 22 minutes against 11 at 7.
+proc on_one_thread { args } {
+  set_thread_count 1
+  set code [catch { uplevel 1 $args } result options]
+  set_thread_count $::env(THREADS)
+  return -options $options $result
+}
+
+# STEP HASHES
+# Each stage writes the SHA-256 of its database after every step that
+# changes it, to reports/hashes_<stage>.txt, so that two builds of one
+# commit can be compared step by step and the first step that parts them
+# named. OpenROAD writes a database byte for byte the same from the same
+# content (runs r15 and r16 gave equal 4_1_tree.odb files).
+proc step_hash { stage step } {
+  set file $::build_dir/step_hash_[pid].odb
+  write_db $file
+  set hash [lindex [exec sha256sum $file] 0]
+  file delete $file
+  set report $::reports_dir/hashes_$stage.txt
+  if { ![info exists ::step_hash_started($stage)] } {
+    set ::step_hash_started($stage) 1
+    set stream [open $report w]
+  } else {
+    set stream [open $report a]
+  }
+  puts $stream "$stage $step $hash"
+  close $stream
+  puts "HASH $stage $step $hash"
 }
 
 # SUPPLY CONNECTIONS

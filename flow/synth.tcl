@@ -71,8 +71,21 @@ flatten
 # MEMORIES
 # Map the unpacked arrays to flops word by word before synthesis. Its memory
 # passes would join words into wide ones, named after the first word only.
+#
+# memory_map builds each read port's mux tree over the next power of two
+# above the array's depth, and leaves the words past the depth undriven: 93
+# wires, which the check after the mapping named as used without a driver.
+# Seven arrays have a depth that is not a power of two (three entries of the
+# prefetch queue, three lanes of the merge's hold registers), and their
+# index registers count from zero to the depth less one and wrap, so those
+# words are never selected. The RTL reads X there, and zero is one of its
+# values, so the words are tied to zero here, and the checks after this
+# point find no undriven wire. The selection keeps the tie to the read
+# muxes, so that any other undriven wire is still reported.
 memory_collect
 memory_map
+setundef -undriven -zero {w:$memory*rdmux*}
+check -assert
 opt_clean
 
 # GENERIC SYNTHESIS

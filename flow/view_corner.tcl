@@ -10,6 +10,7 @@ if { $corner ni {ss ff} } {
 }
 file mkdir $views_dir
 set_thread_count $::env(THREADS)
+source $::env(FLOW_DIR)/routing.tcl
 
 read_db $build_dir/6_final.odb
 source $platform_dir/liberty_suppressions.tcl

@@ -23,7 +23,7 @@ close $stream
 # extracted tree.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $views_dir/hortator_$corner.spef
+write_undated_spef $views_dir/hortator_$corner.spef
 read_spef $views_dir/hortator_$corner.spef
 
 set ::clock_tree_built 1
