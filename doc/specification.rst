@@ -990,6 +990,10 @@ our own do, in CI where they are cheap.
   the global placement in CI and on the final database in ``make
   signoff``). Before legalisation some cells still overlap the macros'
   keep-outs, so in CI the keep-outs are counted and printed, not judged.
+  The later stages add the clock tree, the hold cells and repair's
+  buffers (run r16: 73,099 cells at global placement, 84,528 final), so
+  on the global placement only the cell count's upper bound is judged and
+  the lower one is printed.
 - The two single-cycle paths (``flow/check_single_cycle.tcl``): every lane
   operand register is reached from the weight banks' read-data pins through
   combinational logic only, so that the bank read is timed as one cycle

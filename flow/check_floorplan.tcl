@@ -155,8 +155,16 @@ foreach cell $cells {
 set cell_ratio [expr { double($logic_cells) / $planned_cells }]
 set cell_count "$logic_cells standard cells, [format %.2f $cell_ratio] times the planned $planned_cells\
   (besides $taps taps, $fillers fillers, $decaps decaps)"
-if { abs($cell_ratio - 1.0) > 0.10 } {
+# The stages after global placement add the clock tree, the hold cells and
+# repair's buffers (run r16: 73,099 cells at global placement, 84,528 in the
+# final database) and remove only a few, so on a global placement only the
+# upper bound can be judged; the lower one is printed, and judged on the
+# final database in make signoff.
+if { $cell_ratio > 1.10 || ($cell_ratio < 0.90 && !$global_only) } {
   fail "cell count: $cell_count" placed_cells
+} elseif { $cell_ratio < 0.90 } {
+  puts "CHECK note cell count: $cell_count, below the band at global placement, which the later stages add to;\
+    the lower bound is judged on the final database"
 } else {
   pass "cell count: $cell_count"
 }

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The view hash check (check.sh) must pass on equal files and fail on a
-# changed file, a missing file, a manifest line that does not parse and an
-# empty manifest.
+# changed file (the committed case in tests/cases/view_hashes and a
+# generated one), a missing file, a manifest line that does not parse and an
+# empty or missing manifest.
 # Usage: run.sh WORK_DIR
 set -euo pipefail
 here="$(cd "$(dirname "$0")" && pwd)"
@@ -23,6 +24,11 @@ expect() {
   fi
   echo "view hashes test: $what: $got, as expected"
 }
+
+# The committed case: a LEF as recorded and one with a changed figure.
+cases="$here/../cases/view_hashes"
+expect pass "the recorded case" bash "$here/check.sh" "$cases/hortator.sha256" "$cases/equal"
+expect fail "the changed case" bash "$here/check.sh" "$cases/hortator.sha256" "$cases/changed"
 
 expect pass "equal files" bash "$here/check.sh" "$work/manifest" "$work/views"
 printf 'MACRO hortator\nEND hortatoR\n' > "$work/views/a.lef"
