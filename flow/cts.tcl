@@ -401,8 +401,8 @@ puts "CTS repair took [format %.1f [expr { ([clock seconds] - $repair_start) / 6
 # LEGALISATION
 detailed_placement -max_displacement 60
 step_hash cts detailed_placement
-on_one_thread optimize_mirroring
-step_hash cts optimize_mirroring
+mirror_cells CTS
+step_hash cts mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

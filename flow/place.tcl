@@ -55,8 +55,8 @@ repair_design
 step_hash place repair_design_2
 detailed_placement -max_displacement 60
 step_hash place detailed_placement_2
-on_one_thread optimize_mirroring
-step_hash place optimize_mirroring
+mirror_cells PLACE
+step_hash place mirror_cells
 
 # SETUP REPAIR
 # Sizing and buffering of the paths that the netlist's wire load left short,

@@ -224,15 +224,10 @@ proc repair_hold { margin stage { setup_margin 0 } } {
 }
 
 # ONE THREAD
-# Two commands of the installed OpenROAD (26Q2) do not repeat at several
-# threads from one database, and repeat at one:
-# - optimize_mirroring gave 9 cells other orientations in two runs at 7
-#   threads from run r16's tree (the same HPWL to 0.1 um), and the same
-#   bytes in three runs at one thread, in seconds;
-# - repair_timing -setup gave other bytes in one of six runs at 7 threads
-#   from run r16's tree (with the same log and slacks), and at one thread
-#   the same bytes as the other runs at 7.
-# Both therefore run at one thread, and so does every other repair_timing
+# repair_timing -setup in the installed OpenROAD (26Q2) gave other bytes in
+# one of six runs at 7 threads from run r16's tree (with the same log and
+# slacks), and at one thread the same bytes as the other runs at 7. It
+# therefore runs at one thread, and so does every other repair_timing
 # (hold, and the ECO's threshold swaps), which shares its code. At one
 # thread the tree stage's setup repair took 22 minutes against 11 at 7.
 proc on_one_thread { args } {
@@ -240,6 +235,103 @@ proc on_one_thread { args } {
   set code [catch { uplevel 1 $args } result options]
   set_thread_count $::env(THREADS)
   return -options $options $result
+}
+
+# MIRRORING
+# optimize_mirroring flips cells about their vertical axis where that
+# shortens their nets (1.2 to 1.5% of HPWL on this block), and gave two
+# builds other orientations from one database: 9 cells in two runs at 7
+# threads, and 36,974 against 36,975 cells mirrored at one thread in the
+# tree stages of runs r17x and r17y (runs/r17_repeatability.rst). It is
+# replaced by this pass (45 s on run r16's tree, 874,891.8 to 862,011.9 um,
+# where optimize_mirroring reached 861,918.7 um), which visits the placed standard cells in the
+# database's order, flips each one (N to FN, FS to S and back, which keeps
+# its sites and rails) and keeps the flip only where the half-perimeter of
+# its signal nets, in database units, gets shorter. Nets with more than
+# mirror_net_pins pins are left out: one cell moves their box little, and
+# they would make the pass slow.
+set mirror_net_pins 64
+set mirror_flip {R0 MY MY R0 MX R180 R180 MX}
+
+proc net_hpwl { net } {
+  set x_min {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    if { $x_min eq {} } {
+      lassign [list $x $x $y $y] x_min x_max y_min y_max
+    } else {
+      set x_min [expr { min($x_min, $x) }]
+      set x_max [expr { max($x_max, $x) }]
+      set y_min [expr { min($y_min, $y) }]
+      set y_max [expr { max($y_max, $y) }]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    if { $x_min eq {} } {
+      lassign [list $x $x $y $y] x_min x_max y_min y_max
+    } else {
+      set x_min [expr { min($x_min, $x) }]
+      set x_max [expr { max($x_max, $x) }]
+      set y_min [expr { min($y_min, $y) }]
+      set y_max [expr { max($y_max, $y) }]
+    }
+  }
+  if { $x_min eq {} } {
+    return 0
+  }
+  return [expr { $x_max - $x_min + $y_max - $y_min }]
+}
+
+proc mirror_cells { stage } {
+  set block [ord::get_db_block]
+  set flipped 0
+  set gain 0
+  set total_before 0
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    set orient [$inst getOrient]
+    if { ![dict exists $::mirror_flip $orient] } {
+      continue
+    }
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}
+           || [$net getITermCount] + [$net getBTermCount] > $::mirror_net_pins || $net in $nets } {
+        continue
+      }
+      lappend nets $net
+    }
+    if { [llength $nets] == 0 } {
+      continue
+    }
+    set before 0
+    foreach net $nets {
+      incr before [net_hpwl $net]
+    }
+    lassign [$inst getLocation] x y
+    $inst setOrient [dict get $::mirror_flip $orient]
+    $inst setLocation $x $y
+    set after 0
+    foreach net $nets {
+      incr after [net_hpwl $net]
+    }
+    if { $after < $before } {
+      incr flipped
+      incr gain [expr { $before - $after }]
+    } else {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+    }
+  }
+  puts "$stage mirroring: $flipped cells flipped, their nets [format %.1f [ord::dbu_to_microns $gain]] um shorter"
 }
 
 # STEP HASHES

@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 to r11 and r13 to r16, the final database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11 and r13 to r17, the final database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -203,6 +203,17 @@ without taps or macros.
      - 0; the ECO made threshold swaps only
      - 11,797
      - `r15_r16_make_signoff.rst`_
+   * - r16b
+     - 3c3bc0f (run r16's design files); ``make signoff`` from a clean
+       clone
+     - final, whole sign-off: SIGNOFF PASS
+     - +5.0 (sign-off)
+     - 0
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - not read
+     - `r17_repeatability.rst`_ (opening section)
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst
@@ -218,6 +229,7 @@ without taps or macros.
 .. _r13_make_signoff.rst: r13_make_signoff.rst
 .. _r14_make_signoff.rst: r14_make_signoff.rst
 .. _r15_r16_make_signoff.rst: r15_r16_make_signoff.rst
+.. _r17_repeatability.rst: r17_repeatability.rst
 
 Run r10 first ran as a clean clone of commit d5d6943 built with ``make cts
 THREADS=3`` while run r9 routed; its route was killed (exit 137) in the

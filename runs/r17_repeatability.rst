@@ -11,6 +11,21 @@ gave the tree stage's figures of run r16, ``optimize_mirroring``'s
 are not bytes alike, so this record finds the commands that part two
 builds by the bytes of the database after each step.
 
+Run r16b on its own: SIGNOFF PASS with 28 checks passed, and every own
+check and the picture passed, in 4 hours 19 minutes, about 1 hour 45
+minutes of it in detailed routing, which peaked near 40 GB of the
+machine's 48 GB at 12 threads. Setup ``func`` +5.0 ps and ``shift``
++24.4 ps at SS, hold +5.9 ps at FF and +20.7 ps at SS; 84,518 placed cells;
+109.9 mW; 970,993 um of wire; clock latency 542.0 ps at SS with 88.0 ps of
+register spread. Its detailed route ended at -23.0 ps of setup at SS and
+-1.1 ps of hold at FF, from -1.9 and +9.2 ps after the global-route repair,
+and the ECO's 24 threshold swaps brought both to +5.9 ps in its own view.
+Its route-stage timing report shows what the 250 ps of ``pclk`` hold
+uncertainty cost: paths inside ``pclk`` and from the APB inputs carried
+chains of 16 to 22 BUFx2 hold buffers of about 11 ps each (22 from
+``u_apb.u_acknowledge_sync.second_stage`` to ``u_apb.apb_word_address[7]``'s
+scan input), on paths with some 9 ns of setup to spare.
+
 Experiments on run r16's tree
 -----------------------------
 
