@@ -166,7 +166,8 @@ views-record: $(VIEWS)
 view-hashes: $(VIEWS)
 	bash tests/view_hashes/check.sh $(VIEW_MANIFEST) $(VIEWS_DIR) | tee $(LOG_DIR)/view_hashes.log
 
-# The hash check must fail on a changed, a missing and an unlisted file.
+# The hash check must fail on a changed and a missing file, a line that
+# does not parse, and an empty or missing list.
 view-hashes-test:
 	bash tests/view_hashes/run.sh build/view_hashes_test
 

@@ -371,9 +371,17 @@ floorplan about 1 minute, global placement 6.8, placement 2.6, clock tree
 (about 32 minutes) and the own checks then ran side by side, 2 hours 6
 minutes in all.
 
-A rebuild repeats the layout up to the clock tree stage only. From the same
-inputs, ``optimize_mirroring`` at the end of the tree stage gave a
-different result in runs r15 and r16, and their routed slacks differed by
-several picoseconds (``runs/r15_r16_make_signoff.rst``). A rebuilt final
-database is therefore not the release's, and its ``make signoff`` must pass
-again before its views are used.
+Repeatability. Release 1.1's layout repeated only up to the clock tree
+stage. Since commit ``5a7c464`` two builds of one commit at the pinned
+thread counts are meant to give the same bytes (specification, section
+Reproducible build): ``optimize_mirroring``, which parted two builds even
+at one thread, is replaced by a mirroring pass of the flow's own, every
+``repair_timing`` runs at one thread (one run in six at 7 threads parted),
+and the GDS and SPEF writers' dates are cleared. Every stage writes the
+SHA-256 of its database after each step (``make step-hashes``), so that a
+rebuild can be compared with a release step by step. Runs r17a and r17b,
+two clean-clone builds of commit ``5a7c464``, are compared in
+``runs/r17_repeatability.rst``. Until a release's views are committed in
+``views/`` and its rebuild passes the sign-off's rebuilt check, a rebuilt
+final database must pass its own ``make signoff`` before its views are
+used.

@@ -144,3 +144,24 @@ reason = "asserted asynchronously and released through reset_sync, rst_n on clk 
 module = "hortator_merge"
 text = ["if (rounded > 34'sh0_7fff_ffff) begin", "end else if (rounded < -34'sh0_8000_0000) begin"]
 reason = "merge saturation, which no legal pass can reach: the gated sum of two 1,024-column halves stays below 2^30"
+
+# RELEASED VIEWS
+# views/ holds the views of the run that views/README.rst names (make
+# views-record); every rebuild's views must equal them. The GDS and the
+# SPEF are too large to commit, and make view-hashes compares them with
+# views/hortator.sha256.
+[[rebuilt]]
+committed = "views/hortator.lef"
+built = "build/views/hortator.lef"
+
+[[rebuilt]]
+committed = "views/hortator.v"
+built = "build/views/hortator.v"
+
+[[rebuilt]]
+committed = "views/hortator_*.lib"
+built = "build/views/hortator_*.lib"
+
+[[rebuilt]]
+committed = "views/hortator_*.sdc"
+built = "build/views/hortator_*.sdc"
