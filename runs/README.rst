@@ -214,6 +214,16 @@ without taps or macros.
      - 0
      - not read
      - `r17_repeatability.rst`_ (opening section)
+   * - r17a, r17b
+     - 5a7c464; two clean-clone builds to the views, equal byte for byte
+     - final (flow's reports; no whole sign-off run)
+     - +11.2
+     - 0
+     - +6.4
+     - 0
+     - 0; the ECO made threshold swaps only
+     - 11,584.7 (tree stage)
+     - `r17_repeatability.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst

@@ -102,6 +102,73 @@ So, in the installed OpenROAD (26Q2):
 - ``on_one_thread`` in ``flow/setup.tcl`` sets the thread count to 1 for
   the one command and back to the stage's count after it.
 
+Runs r17x and r17y: optimize_mirroring at one thread
+-----------------------------------------------------
+
+Two clean-clone builds of commit ``8dc9f07`` (``optimize_mirroring`` and
+``repair_timing`` at one thread) were equal at every step through
+placement and the tree stage's legalisation, and parted at the tree
+stage's ``optimize_mirroring`` at one thread: 36,974 against 36,975 cells
+mirrored, the same HPWL (909,313.7 to 897,220.1 um). Both were stopped
+there. Commit ``5a7c464`` replaced ``optimize_mirroring`` by
+``mirror_cells`` (``flow/setup.tcl``), which visits the cells in the
+database's order and keeps a flip where its nets get shorter; on run I's
+database it repeated in two runs (``06463c75``) and reached 862,011.9 um,
+where ``optimize_mirroring`` reached 861,918.7 um, in 45 seconds.
+
+Runs r17a and r17b: two builds of one commit
+--------------------------------------------
+
+Both are clean clones of commit ``5a7c464`` built with ``make`` at
+THREADS = 8 and ROUTE_THREADS = 12 (r17a to its views, r17b to its
+views), side by side except for the detailed routes: run r17a's detailed
+route peaked at 39.6 GB, so run r17b's started when it ended. Every step
+hash (``make step-hashes``; 1 floorplan, 2 global placement, 10 placement,
+12 tree stage and 9 route stage steps, 34 in all) was equal in the two builds, and
+so were the stage outputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - SHA-256 (first 16 digits), both builds
+   * - ``5_route.odb``, ``5_route.spef``
+     - ``24a6fd1ec9b503e4``, ``c545bb45987adebe``
+   * - ``5_eco.odb``
+     - ``6e1b863c603c13ce``
+   * - ``6_final.odb``, ``6_final.def``
+     - ``6cc2023e8a32c24a``, ``d4d1f07c87c8caab``
+   * - ``6_final.v`` (= ``hortator.v``)
+     - ``e07017a4fb116cce``
+   * - ``6_final.gds`` (= ``hortator.gds``)
+     - ``993dcbf11992e339``
+   * - ``6_final.spef`` (= ``hortator_ss.spef`` and ``hortator_ff.spef``)
+     - ``dda5280f6dad49b6``
+
+``views/hortator.sha256`` holds the full hashes of run r17a's views.
+Run r17b's views: ``tests/view_hashes/check.sh`` found all 11 of them
+(GDS, LEF, netlist, Liberty and SPEF at SS and FF, the four SDC files)
+equal to ``views/hortator.sha256``, and ``signoff run --only rebuilt``
+passed on run r17b's build folder with 8 of 8 items against ``views/``.
+
+Run r17a's stages: global placement 7.9 minutes, placement 5.7, tree 30.2
+(setup and hold repair 25.6 at one thread; 4,817 hold cells), global route
+0.8 and its repair 71.5 (setup +5.4 ps at SS against a 22 ps margin, hold
++10.2 ps at FF), detailed route 44.9 (0 markers; setup -7.9 ps, hold -1.1
+ps at FF), ECO 0.8 (12 threshold swaps for setup and 3 for hold, no new
+cell, no second route), final 2.1. Final database, in the flow's view:
+setup +11.2 ps at SS and +150.6 ps at FF, hold +6.4 ps at FF and +9.6 ps
+at SS; 83,193 placed cells (1.04 of the plan), SLVT 6.04%, utilization
+49.3% (``flow/check_floorplan.tcl``: passed); both single-cycle paths
+intact, +192.9 ps (bank read, 384 registers) and +166.5 ps (accumulate,
+192 registers) at SS. The whole sign-off run was not made on it.
+
+Worst setup at SS by class (``flow/report_path_classes.tcl``): fill
++11.2 ps (``u_prefetch.bank_fill_select[77]`` into bank 6's write data),
+ports +11.6 (``fill_tdata[16]`` into the skid buffer), lane +29.8, other
++31.1, crossings +44.7, accumulate +54.1, bank read +78.4 ps.
+
 Hold repair by path class
 -------------------------
 
@@ -164,3 +231,57 @@ stage, and ended with hold +10.0 ps at FF and +13.8 ps at SS. A first try
 with a 25 ps margin on every path with setup room (runs I and J) took
 9,610 delay cells in its first round and 13,446 hold cells in all, most
 of them on clk paths that held already, and was dropped.
+
+Run r17a's final hold cells, by the same report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 12 12 46
+
+   * - Class
+     - Cells
+     - Area (um2)
+     - Power (uW)
+     - Masters
+   * - bank inputs
+     - 0
+     - 0.00
+     - 0.00
+     -
+   * - fill ports
+     - 2,808
+     - 204.70
+     - 249.96
+     - 2,793 BUFx2, 15 BUFx2 SLVT
+   * - APB inputs
+     - 218
+     - 21.43
+     - 20.31
+     - 190 HB4xp67, 28 BUFx2
+   * - other ports
+     - 1,040
+     - 75.93
+     - 114.02
+     - 4 HB4xp67, 1,036 BUFx2
+   * - inside pclk
+     - 385
+     - 39.15
+     - 20.14
+     - 380 HB4xp67, 5 BUFx2
+   * - inside clk
+     - 1,835
+     - 187.28
+     - 397.06
+     - HB4xp67
+   * - total
+     - 6,286
+     - 528.50
+     - 801.49
+     -
+
+Inside pclk and from the APB inputs the delay cells recover 1,151 cells,
+68.1 um2 and 95.8 uW against run r16. The clk paths with setup room now
+carry 1,835 delay cells against 766 buffers, because the global-route
+repair mends them to 15 ps rather than 10 (1,269 delay cells there), and
+in all the block has 380 more hold cells, 97.1 um2 and 92.0 uW more than
+run r16: the hold margin costs more than the delay cells save.

@@ -20,6 +20,12 @@ by 31.1 ps; the flow since then repairs hold with buffers before delay
 cells and chooses the ECO's threshold swaps again after any route (commits
 `869050c` and `ca557ba`).
 
+Main has moved on since: the flow of Release 1.2 (section Release 1.2 below)
+builds the same layout byte for byte twice from one commit (runs r17a and
+r17b, commit `5a7c464`) and meets the block's integration margin in its own
+reports, but its release run, the whole sign-off of that layout, has not
+been made. The figures below are Release 1.1's unless a row names run r17a.
+
 <img src="runs/r16_layout.png" width="640" alt="Final layout of run r16: the eight weight banks along the north with their hatched channels, the activation and scale stores in the south, standard cells in grey, and the empty notch to the northeast">
 
 The picture shows run r16's final database without wiring: macros in light
@@ -67,15 +73,19 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check and the single-cycle path check on the global placement; the single-cycle check's bad-input test; both lane counts, the four-state reset simulation and the reference model tests. 601 s on a clean clone of commit `374ad90` with an empty HOME (passed) |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check and the single-cycle path check on the global placement; the single-cycle check's bad-input test; both lane counts, the four-state reset simulation, the reference model tests, and the tests of the view hash check and of the GDS date clearing. 685 s on a clean clone of commit `5a7c464` with an empty HOME, beside two builds' route stages (passed) |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make final` | The clock tree, routing, the ECO on the routed database, fill and GDS |
 | `make views` | The hand-off views from the final database (integration notes, section Hand-off views) |
+| `make views-record` | After a release run: copies the views that fit the repository into `views/` and writes `views/hortator.sha256`, the SHA-256 of every view, GDS and SPEF included |
+| `make view-hashes` | Compares a rebuild's views with `views/hortator.sha256` (an own check of `make signoff`) |
+| `make step-hashes` | The SHA-256 of the database after every step of every stage, and of every stage's output, for comparing two builds |
+| `make reports` | The worst setup endpoints by path class and the hold cells by path class, on the final database (part of `make signoff`) |
 | `make bench` | `signoff run signoff/hortator.toml --only lock,design,bench,mutants,coverage` |
-| `make signoff` | Every stage to GDS, then the views, the whole sign-off run (figures recorded in `runs/signoff.csv`), the project's own checks and the layout picture side by side |
+| `make signoff` | Every stage to GDS, then the views, then side by side the whole sign-off run (figures recorded in `runs/signoff.csv`), the project's own checks, the layout picture and the reports |
 | `make check-final`, `make single-cycle-final`, `make scan-shift` | The layout target check, the single-cycle path check and the scan shift simulation on the final database and netlist |
 
-`THREADS` (default 8) is pinned, since OpenROAD's results depend on it (layouts repeat up to the clock tree stage; see Status), and routing uses
+`THREADS` (default 8) is pinned, since OpenROAD's results depend on it, and routing uses
 `ROUTE_THREADS` (default 12). `build/` may be a link to a cache folder. A
 whole `make signoff` took 2 hours 6 minutes in run r16, most of it in
 detailed routing (44.0 minutes) and the sign-off run (about 32 minutes,
@@ -132,7 +142,14 @@ Closed (each with its run or commit):
   with an empty HOME (and in 658 s on commit `66424eb`, beside run r16's
   clock tree and global route).
 
+- Repeatable builds, hold repair by path class, margins from the measured
+  shifts, the synthesis without undriven read-multiplexer words, and the
+  views in `views/` with their hash check: on main, with runs r17a and
+  r17b (section Release 1.2); not yet in a release.
+
 Open, and known weaknesses (none is a sign-off miss):
+
+- Release 1.2's release run (section Release 1.2).
 
 - The margins are thin: setup +7.1 ps at SS (the fill write path into the
   banks; `runs/r15_r16_make_signoff.rst`, section Worst setup paths by
@@ -142,12 +159,11 @@ Open, and known weaknesses (none is a sign-off miss):
   (with a second full route) only for a negative slack. The SRAMs' views
   are typical only, so every path through them is an estimate (10%
   derate).
-- Layouts repeat only up to the clock tree stage: from the same inputs,
-  `optimize_mirroring` at the end of the tree stage gave a different result
-  in runs r15 and r16 (858,744.9 against 858,745.2 um of HPWL), and the
-  routed slacks then differed by several picoseconds. Each run's figures
-  are its own; a rebuild of the release commit gives a different, not the
-  same, final database.
+- Release 1.1's layout repeats only up to the clock tree stage
+  (`optimize_mirroring`, runs r15 and r16), so a rebuild of commit
+  `66424eb` gives a final database of its own. Main's flow repeats byte
+  for byte (runs r17a and r17b), but its layout is not yet signed off
+  (section Release 1.2).
 - The ECO's incremental route (rerouting only changed nets) is not used: it
   stopped on DRT-1231 at scan pins of untouched flops in run r11, and the
   cause was not looked into again. Runs r15 and r16 needed no route in the
@@ -159,6 +175,87 @@ Open, and known weaknesses (none is a sign-off miss):
 - The RTL's immediate assertions are guarded by the synchronised core reset,
   so a simulation that starts from random flop values before any reset can
   fire one at time 0.
+
+## Release 1.2 (in progress)
+
+Release 1.2 is to be a layout that rebuilds byte for byte from its commit,
+with hand-off views in the repository that every rebuild is checked
+against, hold cells chosen by path class, and the block's integration
+margin (specification, section Integration margin). Main holds the flow for
+it from commit `8dc9f07` on; the layout's stage inputs are those of commit
+`5a7c464`. Its release run has not been made.
+
+Done on main, each in `runs/r17_repeatability.rst`:
+
+- Repeatability at its cause. Every stage writes the SHA-256 of its database
+  after each step. Experiments on run r16's tree and the tree stages of two
+  clean-clone builds (runs r17x and r17y, commit `8dc9f07`) named two
+  commands that part builds: `optimize_mirroring` (at 7 threads and at
+  one) and `repair_timing -setup` (one run in six at 7 threads).
+  `optimize_mirroring` is replaced by a mirroring pass of the flow's own
+  (the same HPWL within 0.01%); every `repair_timing` runs at one thread
+  (the same bytes as at 7, twice the time). The GDS and SPEF writers' dates
+  are cleared (`flow/gds_dates.py`, tested in CI). Runs r17a and r17b, two
+  clean-clone builds of commit `5a7c464` (`make` at THREADS = 8,
+  ROUTE_THREADS = 12; the second build's detailed route after the first's),
+  gave equal SHA-256 at every one of 34 steps of floorplan to detailed route
+  and equal bytes of `5_route.odb`, `5_route.spef`, `5_eco.odb`,
+  `6_final.odb`, `6_final.def`, `6_final.v`, `6_final.gds` and
+  `6_final.spef` (one extraction serves SS and FF).
+- Hold repair by path class (`flow/setup.tcl`): delay cells on paths that
+  keep 300 ps of setup, with 15 ps more margin inside `pclk`; buffers where
+  setup is tight. Run r17a's final hold cells (`flow/report_hold_cells.tcl`,
+  TT, estimate), against run r16's: inside `pclk` and from the APB inputs
+  603 cells, 60.6 um2 and 40.5 uW against 1,754, 128.7 um2 and 136.2 uW
+  (mostly HB4xp67 in place of BUFx2 chains); fill ports 2,808 BUFx2
+  (2,530); other ports 1,040 (853); inside `clk` 1,835 HB4xp67 against 766
+  BUFx2, since the global-route repair now mends clk paths with room to
+  15 ps rather than 10. In all 6,286 cells, 528.5 um2 and 801.5 uW against
+  5,906, 431.4 um2 and 709.5 uW: the delay cells recover on the pclk side
+  what the larger hold margin costs on the clk side, and no more.
+- Margins from the measured shifts: the global-route repair keeps 22 ps of
+  setup and 15 ps of hold margin (runs r14 to r16b, `flow/route.tcl`), and
+  the ECO swaps to 1 ps above the integration margin. Repair may size the
+  scan flops. In run r17a the global-route
+  repair ended at +5.4 ps setup at SS (it did not reach its 22 ps) and
+  +10.2 ps hold at FF; the detailed route moved them to -7.9 and -1.1 ps
+  (shifts of 13.3 and 11.3 ps), and the ECO's 12 threshold swaps for setup
+  and 3 for hold, with no new cell and no second route, to **+11.2 ps setup
+  at SS and +6.4 ps hold at FF (+9.6 ps at SS)** in the flow's view of the
+  final database: inside the integration margin's +10 and +5 ps. Path
+  classes at SS on that database: fill +11.2 ps (limits the clock,
+  `bank_fill_select[77]` into bank 6's write data), ports +11.6, lane
+  +29.8, other +31.1, crossings +44.7, accumulate +54.1, bank read +78.4.
+  Both single-cycle paths intact (+192.9 and +166.5 ps at SS); 83,193
+  placed cells (1.04 of the plan), SLVT 6.04%, 49.3% of the notched core.
+  No RTL change was needed for the setup aim.
+- Synthesis: the 93 read-multiplexer words past seven arrays' depths, which
+  the array mapping left undriven, are tied to zero (specification, section
+  Synthesis of the register arrays): the check after the mapping finds no
+  undriven wire, and synthesis gives 69,007 cells against 70,073.
+- Views in the repository: `make views-record` copies the LEF, Liberty,
+  SDC and netlist into `views/` with `views/hortator.sha256` (the GDS and
+  SPEF by hash), and `make view-hashes` (part of `make signoff`) compares a
+  rebuild with them; its test fails on a changed or missing file, an unreadable line and an empty or missing list
+  (`tests/view_hashes`, with the case in `tests/cases/view_hashes`).
+  The views of run r17a are in `views/`
+  (`views/README.rst`), and `signoff/hortator.toml` lists them under
+  `[[rebuilt]]`; the rebuilt check passed on run r17b's build folder (8 of 8 items), and all
+  11 of run r17b's views, GDS and SPEF included, matched
+  `views/hortator.sha256`.
+  SHA-256 of the files too large to commit: GDS
+  `993dcbf11992e339d3e435dde3c426c3358d5f51e6dd2d859da03c37096091b1`, SPEF
+  at SS and FF `dda5280f6dad49b6e1a05747287087048dcacdf6d56ce752e2aa09d0796f4726`.
+
+Still open for Release 1.2: the release run itself, a `make signoff --record` of the
+release commit from a clean checkout with `rebuilt` passing, and its second
+build; run r17a's layout has not been through the whole sign-off run (its
+figures above are the flow's own reports and own checks), and its
+`runs/signoff.csv` is not recorded. Its margins are thin against the aim
+(+1.2 ps setup, +1.4 ps hold over it), the repairs at one thread with the larger
+margins make a build longer (tree stage 30.2 minutes against 12.3 in run
+r16, global-route repair 71.5 against 16.1), and the global-route repair's
+22 ps setup margin was not reached.
 
 ## Release 1.1
 
@@ -180,6 +277,9 @@ give its figures. It replaces Release 1.0.
 - Against Release 1.0 the ports, their budgets and the outline are
   unchanged; the clock latency at SS is 541.7 ps (543.8 ps before), and
   the netlist has 3,432 more cells, mostly hold buffers.
+- Run r16b, a clean-clone rebuild of these design files at commit
+  `3c3bc0f`, gave SIGNOFF PASS with figures of its own (setup +5.0 ps at
+  SS, hold +5.9 ps at FF; `runs/r17_repeatability.rst`).
 - The views are build outputs and are not committed. Layouts repeat only
   up to the tree stage (see Status), so a rebuild of commit `66424eb` gives
   a final database of its own, whose `make signoff` must pass again before
