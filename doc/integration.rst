@@ -315,6 +315,15 @@ Hand-off views
        ``hortator_shift_ss.sdc``, ``hortator_shift_ff.sdc``
      - Each mode's constraints at each corner, standing alone
 
+The views that fit the repository are committed in ``views/`` (run
+r17a's, not yet a release's: see the README), and ``views/hortator.sha256``
+holds the SHA-256 of every view. Run r17a's GDS is
+``993dcbf11992e339d3e435dde3c426c3358d5f51e6dd2d859da03c37096091b1`` and
+its SPEF at SS and FF (one extraction)
+``dda5280f6dad49b6e1a05747287087048dcacdf6d56ce752e2aa09d0796f4726``; run
+r17b, a second clean-clone build of the same commit, gave the same bytes.
+The figures of the sections above are Release 1.1's (run r16).
+
 SDC. The block's own constraints find each port budget's reference register
 through a Tcl helper of the sign-off tools, which an integrator does not
 have. The hand-off SDC of each mode and corner is the block's SDC with that
