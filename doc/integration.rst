@@ -126,12 +126,12 @@ carries (below).
      - ``pclk``
      - 4.5 ns
 
-In shift mode every port keeps at least 355 ps. In Release 1.1 (run r16) the worst setup slack from an input at SS is +7.3 ps, to an output +54.0 ps, and the worst inside the block +7.1 ps; the worst hold slack from an input is +1.9 ps at FF (``apb_paddr[11]``). Every port is timed with a
+In shift mode every port keeps at least 355 ps. In Release 1.2 (run r18) the worst setup slack from an input at SS is +10.05 ps (``fill_tdata[16]``), to an output +49.98 ps, and the worst inside the block +11.2 ps (the fill write path, in the flow's path class report); the worst hold slack from an input is +8.62 ps at FF and +8.11 ps at SS (``scan_in[8]``), and inside the block +6.37 ps at FF. Every port is timed with a
 BUFx2_ASAP7_75t_R driver and a 4 fF load, with 5% derates on cells and nets
 and 10% on the SRAM macros, whose views are typical only.
 
-Reference registers of the hand-off SDC on run r16's final database, the
-Release 1.1 run:
+Reference registers of the hand-off SDC on run r18's final database, the
+Release 1.2 run:
 
 .. list-table::
    :header-rows: 1
@@ -143,20 +143,20 @@ Release 1.1 run:
      - ``pclk`` reference register, latency
    * - func
      - SS
-     - ``u_scale_reader.g_lane[1].word_current[44]$_DFFE_PP_/CLK``, 541.7 ps
-     - ``u_apb.apb_word_address[0]$_DFFE_PP_/CLK``, 222.6 ps
+     - ``u_compute.g_lane[1].u_lane.pair_sum[1][8]$_DFF_P_/CLK``, 564.0 ps
+     - ``u_apb.apb_word_address[8]$_DFFE_PP_/CLK``, 235.3 ps
    * - func
      - FF
-     - ``u_compute.u_gate_table.g_entry[93].value[11]$_DFF_P_/CLK``, 322.8 ps
-     - ``u_apb.apb_word_address[7]$_DFFE_PP_/CLK``, 135.8 ps
+     - ``u_sequencer.response_act_error[6]$_DFF_P_/CLK``, 334.2 ps
+     - ``u_apb.apb_write_data[19]$_DFFE_PP_/CLK``, 144.1 ps
    * - shift
      - SS
-     - ``u_sequencer.read_row_base[0]$_DFFE_PP_/CLK``, 546.4 ps
-     - ``u_apb.apb_word_address[0]$_DFFE_PP_/CLK``, 222.6 ps
+     - ``u_sequencer.response_top_expert[7][2]$_SDFFCE_PN0P_/CLK``, 569.6 ps
+     - ``u_apb.apb_word_address[8]$_DFFE_PP_/CLK``, 235.3 ps
    * - shift
      - FF
-     - ``u_compute.scaled_second$_DFF_P_/CLK``, 327.6 ps
-     - ``u_apb.apb_word_address[7]$_DFFE_PP_/CLK``, 135.8 ps
+     - ``u_sequencer.response_second_expert[2][2]$_SDFFCE_PN0P_/CLK``, 340.6 ps
+     - ``u_apb.apb_write_data[19]$_DFFE_PP_/CLK``, 144.1 ps
 
 Clocks and resets
 -----------------
@@ -169,7 +169,7 @@ must be low in functional operation. The block generates no clocks, and its
 clock gates are internal. The SRAMs are clocked ahead of the registers that
 drive them (Hortator-MOE specification, section Clock tree).
 
-Clock arrival at the registers' active edges on run r16's final database
+Clock arrival at the registers' active edges on run r18's final database
 (func mode, the hand-off session of each corner; SRAMs and clock gates left
 out, as the sign-off's helper does):
 
@@ -186,27 +186,27 @@ out, as the sign-off's helper does):
    * - ``clk``
      - SS
      - 10,939
-     - 541.7 ps
-     - 489.1, 578.4 ps
-     - 89.2 ps
+     - 564.0 ps
+     - 497.7, 593.6 ps
+     - 95.9 ps
    * - ``clk``
      - FF
      - 10,939
-     - 322.8 ps
-     - 292.0, 348.5 ps
-     - 56.5 ps
+     - 334.2 ps
+     - 295.6, 360.2 ps
+     - 64.6 ps
    * - ``pclk``
      - SS
      - 58
-     - 222.4 ps
-     - 185.1, 234.5 ps
-     - 49.3 ps
+     - 235.6 ps
+     - 181.8, 248.5 ps
+     - 66.7 ps
    * - ``pclk``
      - FF
      - 58
-     - 136.1 ps
-     - 114.7, 142.7 ps
-     - 28.0 ps
+     - 144.1 ps
+     - 113.4, 154.7 ps
+     - 41.3 ps
 
 The SRAMs are clocked ahead of their drivers by design, so they lie
 outside these spreads.
@@ -250,17 +250,17 @@ only):
      - Value
      - Run
    * - Power at TT, workload activity, 1.125 GHz
-     - 109.9 mW, 66.5 mW of it in the SRAMs at their fixed figures, 9.4 mW clock, 1.4 mW leakage
-     - r16 sign-off
+     - 110.8 mW, 66.6 mW of it in the SRAMs at their fixed figures, 9.9 mW clock, 1.4 mW leakage
+     - r18 sign-off
    * - Static IR drop, ``VDD``, from the 27 M7 pin shapes
-     - 1.02% (7.16 mV), 34% of the 3% share
-     - r16 sign-off
+     - 0.71% (4.95 mV), 24% of the 3% share
+     - r18 sign-off
    * - Static IR drop, ``VSS``, from the 27 M7 pin shapes
-     - 0.96% (6.72 mV), 32% of the 3% share
-     - r16 sign-off
+     - 0.96% (6.70 mV), 32% of the 3% share
+     - r18 sign-off
 
-With 1.02% taken in the block on ``VDD`` and 0.96% on ``VSS``, the top's
-grid has 1.98% of ``VDD`` (13.8 mV of 0.7 V) and 2.04% of ``VSS`` (14.3 mV)
+With 0.71% taken in the block on ``VDD`` and 0.96% on ``VSS``, the top's
+grid has 2.29% of ``VDD`` (16.1 mV of 0.7 V) and 2.04% of ``VSS`` (14.3 mV)
 down to the block's M7 pins.
 
 Static IR drop adds across levels. The block's drop is measured from its
@@ -315,14 +315,17 @@ Hand-off views
        ``hortator_shift_ss.sdc``, ``hortator_shift_ff.sdc``
      - Each mode's constraints at each corner, standing alone
 
-The views that fit the repository are committed in ``views/`` (run
-r17a's, not yet a release's: see the README), and ``views/hortator.sha256``
-holds the SHA-256 of every view. Run r17a's GDS is
+The views that fit the repository are committed in ``views/``, and
+``views/hortator.sha256`` holds the SHA-256 of every view. They were
+written by run r17a (commit ``5a7c464``), and Release 1.2's run r18 (commit
+``115df3f``, the same stage inputs) and its second build r18b rebuilt them
+byte for byte. The GDS is
 ``993dcbf11992e339d3e435dde3c426c3358d5f51e6dd2d859da03c37096091b1`` and
-its SPEF at SS and FF (one extraction)
-``dda5280f6dad49b6e1a05747287087048dcacdf6d56ce752e2aa09d0796f4726``; run
-r17b, a second clean-clone build of the same commit, gave the same bytes.
-The figures of the sections above are Release 1.1's (run r16).
+the SPEF at SS and FF (one extraction)
+``dda5280f6dad49b6e1a05747287087048dcacdf6d56ce752e2aa09d0796f4726``. A
+rebuild's views are compared with these by ``make view-hashes`` and by the
+sign-off's ``rebuilt`` check. The figures of the sections above are
+Release 1.2's (run r18).
 
 SDC. The block's own constraints find each port budget's reference register
 through a Tcl helper of the sign-off tools, which an integrator does not
@@ -338,7 +341,7 @@ between corners, so take the file of the corner being timed.
 
 SPEF. Both corners' SPEF come from the platform's one set of extraction
 rules (``rcx_patterns.rules``, OpenROAD's ``extract_parasitics``), so the SS
-and FF files carry the same RC. On run r16's final database the SS view's SPEF, read with the func SDC, gave the sign-off's worst setup and hold slacks at SS (+7.13 and +12.24 ps against +7.133 and +12.244 ps), so it carries the RC that the sign-off timed with.
+and FF files carry the same RC. On run r18's final database the SS view's SPEF, read with the func hand-off SDC, gave the sign-off's worst setup and hold slacks at SS (+10.05 and +8.11 ps against +10.050 and +8.114 ps), so it carries the RC that the sign-off timed with.
 
 Liberty. The models are written by ``write_timing_model`` from the
 functional SDC without its port driving cells, which would otherwise be
@@ -357,7 +360,7 @@ Estimates and what was not run
 - Device-level LVS was not run: the kit has no LVS deck for ASAP7. The
   sign-off traces the GDS metal to the cells' pins instead (opens and
   shorts).
-- The sign-off's DRC deck judges the windows that it runs (128 of the die's 638 windows in run r16),
+- The sign-off's DRC deck judges the windows that it runs (128 of the die's 638 windows in run r18),
   and the kit's known markers on stock cells are not judged.
 - No mirrored or rotated placement of the block was built or timed, and no
   top-level flat timing with two instances was run.
@@ -372,25 +375,27 @@ checks; ``make views`` alone rebuilds the views from the final database.
 Stages rerun only when the content of their inputs changes, and the thread
 counts are inputs, since OpenROAD's results depend on them.
 
-Stage times of run r16 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
-floorplan about 1 minute, global placement 6.8, placement 2.6, clock tree
-12.3, global route 0.9 and its repair 16.1, detailed route 44.0, ECO 0.6
+Stage times of run r18 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
+floorplan about 1 minute, global placement 7.9, placement 6.5, clock tree
+28.3 (its repair 24.3, at one thread), global route and its repair 78.2
+(at one thread), detailed route 42.6 (41.0 GB at its peak), ECO 1.8
 (threshold swaps alone; an ECO that adds cells routes every net again,
-48.5 minutes in run r14), final 2.1; the views, the whole sign-off run
-(about 32 minutes) and the own checks then ran side by side, 2 hours 6
-minutes in all.
+48.5 minutes in run r14), final 2.9, views 10.3; the whole sign-off run
+30.4 minutes, beside the own checks, picture and reports; 3 hours 33 minutes in
+all.
 
-Repeatability. Release 1.1's layout repeated only up to the clock tree
-stage. Since commit ``5a7c464`` two builds of one commit at the pinned
-thread counts are meant to give the same bytes (specification, section
+Repeatability. Since commit ``5a7c464`` two builds of one commit at the
+pinned thread counts give the same bytes (specification, section
 Reproducible build): ``optimize_mirroring``, which parted two builds even
 at one thread, is replaced by a mirroring pass of the flow's own, every
 ``repair_timing`` runs at one thread (one run in six at 7 threads parted),
 and the GDS and SPEF writers' dates are cleared. Every stage writes the
 SHA-256 of its database after each step (``make step-hashes``), so that a
-rebuild can be compared with a release step by step. Runs r17a and r17b,
-two clean-clone builds of commit ``5a7c464``, are compared in
-``runs/r17_repeatability.rst``. Until a release's views are committed in
-``views/`` and its rebuild passes the sign-off's rebuilt check, a rebuilt
-final database must pass its own ``make signoff`` before its views are
-used.
+rebuild can be compared with a release step by step. Runs r17a and r17b
+(commit ``5a7c464``) and runs r18 and r18b (commit ``115df3f``) gave the
+same hashes at all 34 steps and the same final files
+(``runs/r17_repeatability.rst``, ``runs/r18_release.rst``). Two detailed
+routes at ROUTE_THREADS = 12 do not fit side by side in 48 GB: build one
+after the other. A rebuild whose views match ``views/hortator.sha256`` is
+the released layout; any other must pass its own ``make signoff`` before
+its views are used.

@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 to r11 and r13 to r17, the final database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11 and r13 to r18, the final database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -224,6 +224,18 @@ without taps or macros.
      - 0; the ECO made threshold swaps only
      - 11,584.7 (tree stage)
      - `r17_repeatability.rst`_
+   * - r18, r18b
+     - 115df3f; Release 1.2: r18 ``make signoff --record`` from a clean
+       clone, SIGNOFF PASS with ``rebuilt`` passing; r18b a second clean
+       clone to the views, equal byte for byte (and equal to r17a, r17b)
+     - final (sign-off)
+     - +10.05
+     - 0
+     - +6.37
+     - 0
+     - 0; the ECO made threshold swaps only
+     - 11,829.1 (sign-off)
+     - `r18_release.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst
@@ -240,6 +252,7 @@ without taps or macros.
 .. _r14_make_signoff.rst: r14_make_signoff.rst
 .. _r15_r16_make_signoff.rst: r15_r16_make_signoff.rst
 .. _r17_repeatability.rst: r17_repeatability.rst
+.. _r18_release.rst: r18_release.rst
 
 Run r10 first ran as a clean clone of commit d5d6943 built with ``make cts
 THREADS=3`` while run r9 routed; its route was killed (exit 137) in the

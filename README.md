@@ -11,53 +11,49 @@ experts after a router pass, and merge combines two experts' partial sums
 with their gates. Configuration and the gate table are reached over APB3 on
 a separate 100 MHz clock.
 
-The block is **signed off**. Release 1.1 is run r16, a whole
-`make signoff` from a clean clone of commit `66424eb`
-(`runs/r15_r16_make_signoff.rst`): it routed with 0 overflow and 0 markers,
-its ECO needed threshold swaps only, and the whole sign-off run gave
-SIGNOFF PASS with nothing pending. Release 1.0 (run r14) missed setup at SS
-by 31.1 ps; the flow since then repairs hold with buffers before delay
-cells and chooses the ECO's threshold swaps again after any route (commits
-`869050c` and `ca557ba`).
+The block is **signed off**. Release 1.2 is run r18, a whole
+`make signoff THREADS=8 ROUTE_THREADS=12` from a clean clone of commit
+`115df3f` (`runs/r18_release.rst`): SIGNOFF PASS with nothing pending and
+the `rebuilt` check passing against the views committed in `views/`, every
+own check passed, and it meets the block's integration margin (setup
++10.05 ps at SS, hold +6.37 ps at FF). Its layout is the same, byte for
+byte, as that of runs r17a and r17b (commit `5a7c464`, the same stage
+inputs) and of run r18b, a second clean-clone build of commit `115df3f`.
+Release 1.1 (run r16) and Release 1.0 (run r14) are kept below as history.
 
-Main has moved on since: the flow of Release 1.2 (section Release 1.2 below)
-builds the same layout byte for byte twice from one commit (runs r17a and
-r17b, commit `5a7c464`) and meets the block's integration margin in its own
-reports, but its release run, the whole sign-off of that layout, has not
-been made. The figures below are Release 1.1's unless a row names run r17a.
+<img src="runs/r18_layout.png" width="640" alt="Final layout of run r18: the eight weight banks along the north with their hatched channels, the activation and scale stores in the south, standard cells in grey, and the empty notch to the northeast">
 
-<img src="runs/r16_layout.png" width="640" alt="Final layout of run r16: the eight weight banks along the north with their hatched channels, the activation and scale stores in the south, standard cells in grey, and the empty notch to the northeast">
-
-The picture shows run r16's final database without wiring: macros in light
+The picture shows run r18's final database without wiring: macros in light
 green, standard cells in grey, the bank channels and the activation store's
 pin channel hatched, and the notch empty to the northeast.
 
 ## Targets and results
 
-Figures are from run r16 (`make signoff` of commit `66424eb`, THREADS = 8,
+Figures are from run r18 (`make signoff` of commit `115df3f`, THREADS = 8,
 ROUTE_THREADS = 12): its whole sign-off run (`runs/signoff.csv`), its final
 report, its own checks and its views, unless a row names another run.
 "Estimate" marks figures that rest on the SRAMs' typical-only views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack, 889 ps | met at SS, FF and TT in both modes | met: func +7.1 ps at SS (fill write path into the banks), +129.1 ps at TT, +199.1 ps at FF; shift +41.3 ps at SS, +261.7 ps at TT, +388.8 ps at FF (estimate) | r16 sign-off |
-| Hold slack | met at every corner | met: +1.9 ps at FF (an APB input port path), +12.2 ps at SS, +10.5 ps at TT, in both modes | r16 sign-off |
-| Single-cycle paths | bank read to lane operand and the INT32 accumulate loop in one cycle | intact: 384 lane operand registers reached from the banks through combinational logic only, worst setup +210.9 ps at SS; 192 INT32 accumulators each on their own loop, worst setup +120.8 ps at SS | r16 `make single-cycle-final` |
-| Sustained throughput, fraction of peak | at least 0.875 | 95.57 weights a cycle at 3 lanes, 0.996 (120.01 at 4 lanes outside the release, 0.938) | bench `workload`, r16 sign-off; `tests/lanes` in r16 |
+| Setup slack, 889 ps | met at SS, FF and TT in both modes; integration margin +10 ps at SS in func | met: func +10.05 ps at SS (`fill_tdata[16]` into the skid buffer), +114.5 ps at TT, +150.6 ps at FF; shift +44.7 ps at SS, +271.9 ps at TT, +401.2 ps at FF (estimate) | r18 sign-off |
+| Hold slack | met at every corner; integration margin +5 ps | met: +6.37 ps at FF (a scan shift path inside `clk`), +8.11 ps at SS, +9.87 ps at TT, in both modes | r18 sign-off |
+| Single-cycle paths | bank read to lane operand and the INT32 accumulate loop in one cycle | intact: 384 lane operand registers reached from the banks through combinational logic only, worst setup +192.9 ps at SS; 192 INT32 accumulators each on their own loop, worst setup +166.5 ps at SS | r18 `make single-cycle-final` |
+| Sustained throughput, fraction of peak | at least 0.875 | 95.57 weights a cycle at 3 lanes, 0.996 (120.01 at 4 lanes outside the release, 0.938) | bench `workload`, r18 sign-off; `tests/lanes` in r18 |
 | Lanes | 3 to 4 | 3, from the first synthesis (79,586 cells at 3 lanes, 91,141 at 4) | specification, opening section |
-| Placed standard cells | about 80,000 planned (specification, opening section), 10% either way; the requirements estimated about 52,000 at 4 lanes, before the kit's scan flops with only an inverted output and the fixed fill crossbar, gate table and fill buffers | 84,528 in the final database (1.06 times the planned 80,000), 5,478 of them hold cells from the tree's repair; 70,073 after synthesis | r16 |
-| Utilization over the notched core | 46% at the start | 49.2% final (cells, taps and macros, 25,471 um2 over 51,757 um2) | r16 |
-| Outline | 4:3 less the NE corner (35% x 40%); die area at most 62,700 um2 (locked goal) | 289.17 x 216.81 um less 101.20 x 86.67 um; bounding box 62,695 um2, die as drawn 53,924 um2, notched core 51,757 um2 | r16 |
-| Clock | slew at most 60 ps at TT, port registers near the mean arrival | clk latency 541.7 ps at SS and 322.8 ps at FF, register spread 89.2 and 56.5 ps; clock slew 38.6 ps at TT; clk port skew 35.1 ps at SS (limit 44.5); pclk 222.4 ps at SS and 136.1 ps at FF | r16 sign-off and views |
-| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs pass on RTL and final netlist; 100% of lines and branches (3 of 485 points excluded with their reason); 29 of 30 and 20 of 20 | r16 sign-off |
-| SLVT share | at most 28% | 3,381 of 84,528 cells (4.00%) | r16 |
-| Routing | no overflow, no marker | 0 overflow; 0 markers after the route stage; the ECO made threshold swaps only and did not route again; 0 opens, shorts or rule violations at sign-off; 970,418 um of wire | r16 |
-| DRC, LVS | clean | DRC: 0 violations in the 128 of 638 windows that the deck ran on (52,639 markers in 14 rules that stock blocks also break, not judged); LVS: 0 opens or shorts in the GDS trace (no device deck for ASAP7) | r16 sign-off |
-| Static IR drop | 3% a rail | 1.02% VDD and 0.96% VSS (7.16 and 6.72 mV), fed from the 27 M7 pin shapes of each rail (estimate) | r16 sign-off |
-| Power | reported | 109.9 mW at TT with the workload activity at 1.125 GHz, 66.5 mW of it in the SRAMs at their fixed figures, 9.4 mW clock, 1.4 mW leakage (estimate) | r16 sign-off |
-| Slew, capacitance | within Liberty's limits | met: worst 260.2 ps against 320 ps, 12.35 fF against 23.04 fF | r16 sign-off |
-| RTL comparison | every register proved | passes: every register of the RTL proved against the final netlist (compared with scan_en = 0) | r16 sign-off |
+| Placed standard cells | about 80,000 planned (specification, opening section), 10% either way; the requirements estimated about 52,000 at 4 lanes, before the kit's scan flops with only an inverted output and the fixed fill crossbar, gate table and fill buffers | 83,193 in the final database (1.04 times the planned 80,000), 6,286 of them hold cells; 69,007 after synthesis | r18 |
+| Utilization over the notched core | 46% at the start | 49.3% final (cells, taps and macros, 25,503 um2 over 51,757 um2) | r18 |
+| Outline | 4:3 less the NE corner (35% x 40%); die area at most 62,700 um2 (locked goal) | 289.17 x 216.81 um less 101.20 x 86.67 um; bounding box 62,695 um2, die as drawn 53,924 um2, notched core 51,757 um2 | r18 |
+| Clock | slew at most 60 ps at TT, port registers near the mean arrival | clk latency 564.0 ps at SS and 334.2 ps at FF, register spread 95.9 and 64.6 ps; clock slew 36.8 ps at TT; clk port skew 21.7 ps at SS (limit 44.5); pclk 235.6 ps at SS and 144.1 ps at FF | r18 sign-off and views |
+| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs pass on RTL and final netlist; 100% of lines and branches (3 of 485 points excluded with their reason); 29 of 30 and 20 of 20 | r18 sign-off |
+| SLVT share | at most 28% | 5,026 of 83,193 cells (6.04%) | r18 |
+| Routing | no overflow, no marker | 0 overflow; 0 markers after the route stage; the ECO made threshold swaps only and did not route again; 0 opens, shorts or rule violations at sign-off; 1,022,990 um of wire | r18 |
+| DRC, LVS | clean | DRC: 0 violations in the 128 of 638 windows that the deck ran on (51,319 markers in 15 rules that stock blocks also break, not judged); LVS: 0 opens or shorts in the GDS trace (no device deck for ASAP7) | r18 sign-off |
+| Static IR drop | 3% a rail | 0.71% VDD and 0.96% VSS (4.95 and 6.70 mV), fed from the 27 M7 pin shapes of each rail (estimate) | r18 sign-off |
+| Power | reported | 110.8 mW at TT with the workload activity at 1.125 GHz, 66.6 mW of it in the SRAMs at their fixed figures, 9.9 mW clock, 1.4 mW leakage (estimate) | r18 sign-off |
+| Slew, capacitance | within Liberty's limits | met: worst 257.3 ps against 320 ps, 9.29 fF against 23.04 fF | r18 sign-off |
+| RTL comparison | every register proved | passes: every register of the RTL proved against the final netlist (compared with scan_en = 0) | r18 sign-off |
+| Rebuild | (the release's own aim) two clean-clone builds of one commit give the same bytes | runs r18 and r18b, and runs r17a and r17b before them: equal database hashes after every step and equal final database, netlist, GDS, SPEF and views; `rebuilt` passes against `views/` | r18, r18b |
 
 The locked limits' `cells = 104000` is a ceiling at twice the requirements'
 estimate, which the sign-off's size check multiplies by 1.5; it is not the
@@ -87,9 +83,11 @@ project's sign-off and which the project does not replace or wrap.
 
 `THREADS` (default 8) is pinned, since OpenROAD's results depend on it, and routing uses
 `ROUTE_THREADS` (default 12). `build/` may be a link to a cache folder. A
-whole `make signoff` took 2 hours 6 minutes in run r16, most of it in
-detailed routing (44.0 minutes) and the sign-off run (about 32 minutes,
-side by side with the views and the own checks).
+whole `make signoff` took 3 hours 33 minutes in run r18: the global-route
+repair (78.2 minutes, at one thread for repeatability), detailed routing
+(42.6 minutes, 41.0 GB at its peak, so two builds cannot route side by
+side in 48 GB), the tree stage (28.3 minutes) and the sign-off run (30.4
+minutes, beside the own checks) took most of it.
 
 ## Layout of the repository
 
@@ -133,37 +131,43 @@ Closed (each with its run or commit):
   (commit `c33bbfe`) met both; its verdict failed only on the pending row
   of Release 1.0's miss, under which nothing failed any more, and commit
   `66424eb` removed that row.
-- Sign-off: run r16, a whole `make signoff` from a clean clone of commit
-  `66424eb`, gave SIGNOFF PASS with `signoff/pending` empty, and every own
-  check passed in it (Release 1.1).
+- Sign-off: run r18, a whole `make signoff` from a clean clone of commit
+  `115df3f`, gave SIGNOFF PASS with `signoff/pending` empty and `rebuilt`
+  passing, and every own check passed in it (Release 1.2). Run r16 did the
+  same for Release 1.1.
 - Hand-off views from the release run, with the hand-off SDC for each mode
   and corner read back without the sign-off's helper.
 - CI: `.ci/run` passed on clean clones of commits `5a7c464` and `d7c04d1` (685 and about 605 s); before that in 601 s on a clean clone of commit `374ad90`
   with an empty HOME (and in 658 s on commit `66424eb`, beside run r16's
   clock tree and global route).
 
-- Repeatable builds, hold repair by path class, margins from the measured
-  shifts, the synthesis without undriven read-multiplexer words, and the
-  views in `views/` with their hash check: on main, with runs r17a and
-  r17b (section Release 1.2); not yet in a release.
+- Repeatable builds (runs r17a, r17b, r18 and r18b, byte for byte), hold
+  repair by path class, margins from the measured shifts that meet the
+  integration margin, the synthesis without undriven read-multiplexer
+  words, and the views in `views/` with their hash check (section
+  Release 1.2).
 
 Open, and known weaknesses (none is a sign-off miss):
 
-- Release 1.2's release run (section Release 1.2).
-
-- The margins are thin: setup +7.1 ps at SS (the fill write path into the
-  banks; `runs/r15_r16_make_signoff.rst`, section Worst setup paths by
-  class) and hold +1.9 ps at FF on an APB input port path. That hold
-  margin is thinner than run r11's +2.7 ps and run r15's +5.3 ps: the
-  ECO's swaps stopped at +1.3 ps in its own view, and it adds delay cells
-  (with a second full route) only for a negative slack. The SRAMs' views
-  are typical only, so every path through them is an estimate (10%
-  derate).
-- Release 1.1's layout repeats only up to the clock tree stage
-  (`optimize_mirroring`, runs r15 and r16), so a rebuild of commit
-  `66424eb` gives a final database of its own. Main's flow repeats byte
-  for byte (runs r17a and r17b), but its layout is not yet signed off
-  (section Release 1.2).
+- The margins are thin: setup +10.05 ps at SS, 0.05 ps over the
+  integration margin's +10 ps (the fill port's window, `fill_tdata[16]`
+  into the skid buffer; inside the block the fill write path at +11.2 ps),
+  and hold +6.37 ps at FF, 1.37 ps over its +5 ps (scan shift paths
+  between neighbouring registers). The flow's own view of the port path
+  read +11.6 ps, 1.5 ps more than the sign-off's, so the ECO, which swaps
+  to 11 ps, stopped just over the aim. The SRAMs' views are typical only,
+  so every path through them is an estimate (10% derate).
+- The global-route repair ended at +5.4 ps of setup at SS against its
+  22 ps margin, so the detailed route's shift (13.3 ps) was left to the
+  ECO's threshold swaps.
+- Builds are long: every `repair_timing` runs at one thread for
+  repeatability, so the tree stage took 28.3 minutes and the global-route
+  repair 78.2 in run r18 (12.3 and 16.1 in run r16), and a whole
+  `make signoff` 3 hours 33 minutes.
+- Two detailed routes at ROUTE_THREADS = 12 do not fit side by side in
+  48 GB (41.0 GB at the peak in run r18): run r18b's first detailed route
+  was stopped by the kernel for memory and ran again after run r18's
+  sign-off (`runs/r18_release.rst`).
 - The ECO's incremental route (rerouting only changed nets) is not used: it
   stopped on DRT-1231 at scan pins of untouched flops in run r11, and the
   cause was not looked into again. Runs r15 and r16 needed no route in the
@@ -176,16 +180,48 @@ Open, and known weaknesses (none is a sign-off miss):
   so a simulation that starts from random flop values before any reset can
   fire one at time 0.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 is to be a layout that rebuilds byte for byte from its commit,
-with hand-off views in the repository that every rebuild is checked
-against, hold cells chosen by path class, and the block's integration
-margin (specification, section Integration margin). Main holds the flow for
-it from commit `8dc9f07` on; the layout's stage inputs are those of commit
-`5a7c464`. Its release run has not been made.
+Release 1.2 is the build of commit `115df3f` by run r18: `make signoff
+THREADS=8 ROUTE_THREADS=12` from a clean clone, with the whole sign-off run
+recorded (`runs/signoff.csv`), the views written from its final database,
+the own checks, the picture and the reports (`runs/r18_release.rst`). The
+layout's stage inputs are those of commit `5a7c464`. It replaces Release
+1.1.
 
-Done on main, each in `runs/r17_repeatability.rst`:
+- Verdict: SIGNOFF PASS (29 checks passed; frozen, antenna, levels and
+  faults not applicable, and record not applicable since `--record` wrote
+  `runs/signoff.csv`), with `signoff/pending` empty and `rebuilt` passing
+  with 8 of 8 items; every own check, the picture and the reports passed
+  in the same `make signoff`.
+- Rebuild: run r18b, a second clean clone of commit `115df3f` built to its
+  views, gave the same SHA-256 after every one of the 34 steps and the
+  same bytes of the final database, DEF, netlist, GDS, SPEF and all 11
+  views; so did runs r17a and r17b (commit `5a7c464`). Run r18's views
+  equal those committed in `views/` (`make view-hashes` passed).
+- Margins against the integration margin (aim +10 ps setup at SS in func,
+  +5 ps hold at every corner): setup +10.05 ps at SS in func (limited by
+  the fill port's window, `fill_tdata[16]` into `u_prefetch.skid_a_data`,
+  and inside the block by the fill write path,
+  `u_prefetch.bank_fill_select[77]` into bank 6's write data at +11.2 ps),
+  +44.7 ps in shift; hold +6.37 ps at FF, +8.11 ps at SS and +9.87 ps at
+  TT in both modes (limited by scan shift paths inside `clk`). Both
+  single-cycle paths intact (+192.9 and +166.5 ps at SS); 83,193 placed
+  cells (1.04 of the plan).
+- Hold cells by path class (TT, estimate): fill ports 2,808, APB inputs
+  218, other ports 1,040, inside `pclk` 385, inside `clk` 1,835, bank
+  inputs 0; 6,286 cells, 528.5 um2 and 801.5 uW in all (Release 1.1:
+  5,906 cells, 431.4 um2, 709.5 uW).
+- SHA-256: GDS
+  `993dcbf11992e339d3e435dde3c426c3358d5f51e6dd2d859da03c37096091b1`, SPEF
+  at SS and FF (one extraction)
+  `dda5280f6dad49b6e1a05747287087048dcacdf6d56ce752e2aa09d0796f4726`; the
+  committed views' hashes are in `views/hortator.sha256`.
+- Against Release 1.1 the ports, their budgets and the outline are
+  unchanged; the clock latency at SS is 564.0 ps (541.7 ps before), the
+  netlist has 1,335 fewer cells, and the wire is 5.4% longer.
+
+What changed since Release 1.1, each in `runs/r17_repeatability.rst`:
 
 - Repeatability at its cause. Every stage writes the SHA-256 of its database
   after each step. Experiments on run r16's tree and the tree stages of two
@@ -247,24 +283,18 @@ Done on main, each in `runs/r17_repeatability.rst`:
   `993dcbf11992e339d3e435dde3c426c3358d5f51e6dd2d859da03c37096091b1`, SPEF
   at SS and FF `dda5280f6dad49b6e1a05747287087048dcacdf6d56ce752e2aa09d0796f4726`.
 
-Still open for Release 1.2: the release run itself, a `make signoff --record` of the
-release commit from a clean checkout with `rebuilt` passing, and its second
-build; run r17a's layout has not been through the whole sign-off run (its
-figures above are the flow's own reports and own checks), and its
-`runs/signoff.csv` is not recorded. Its margins are thin against the aim
-(+1.2 ps setup, +1.4 ps hold over it), the repairs at one thread with the larger
-margins make a build longer (tree stage 30.2 minutes against 12.3 in run
-r16, global-route repair 71.5 against 16.1), and the global-route repair's
-22 ps setup margin was not reached.
+Still open after Release 1.2: the thin margins over the aim, the long
+one-thread repairs, the global-route repair that does not reach its setup
+margin, and the rest of the list under Status.
 
 ## Release 1.1
 
-Release 1.1 is the build of commit `66424eb` by run r16: `make signoff
+Release 1.2 replaces it. Release 1.1 is the build of commit `66424eb` by run r16: `make signoff
 THREADS=8 ROUTE_THREADS=12` from a clean clone, with the whole sign-off run
-recorded (`runs/signoff.csv`) and the views written from its final database
+recorded (in `runs/signoff.csv` as of commit `66424eb`) and the views written from its final database
 (`make views`: GDS, LEF, netlist, Liberty and SPEF at SS and FF, SDC for
 `func` and `shift` at SS and FF). The integration notes and this README
-give its figures. It replaces Release 1.0.
+gave its figures until Release 1.2. It replaced Release 1.0.
 
 - Verdict: SIGNOFF PASS, with `signoff/pending` empty.
 - Setup: func +7.1 / +129.1 / +199.1 ps and shift +41.3 / +261.7 /
