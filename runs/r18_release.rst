@@ -206,7 +206,25 @@ Hashes
 Run r18b
 --------
 
-{{R18B}}
+Run r18b started beside run r18 at 11:52. Its first route stage was
+lost: the hold meant to keep its detailed route until run r18's had ended
+stopped the stage's shell (whose command line also names ``route.tcl``)
+instead of OpenROAD, so both detailed routes ran at once, and the kernel
+stopped run r18b's OpenROAD for memory at 20% of its first pass (26.6 GB
+resident beside run r18's 40 GB); run r18 went on untouched. The driver
+now holds the ``openroad.bin`` process by name. Run r18b's route stage ran
+again from its tree database, held while run r18's detailed route ran, and
+its detailed route started when run r18's ``make signoff`` had ended
+(15:50; 50.8 minutes, 0 violations). Its views were written at 17:01.
+
+Run r18b against run r18: equal at all 34 step hashes (the five
+``reports/hashes_<stage>.txt`` files are equal), and byte-identical
+``5_route.odb``, ``5_route.spef``, ``5_eco.odb``, ``6_final.odb``,
+``6_final.def``, ``6_final.v``, ``6_final.gds`` and ``6_final.spef``.
+``make view-hashes`` on its build folder: ``view hashes: PASS, 11 files
+equal to views/hortator.sha256``; ``signoff run --only rebuilt`` on it
+(own ``--out`` folder): 8 of 8 items passed. Four builds of these stage
+inputs (runs r17a, r17b, r18 and r18b) have now given the same bytes.
 
 Stage times
 -----------

@@ -69,7 +69,7 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check and the single-cycle path check on the global placement; the single-cycle check's bad-input test; both lane counts, the four-state reset simulation, the reference model tests, and the tests of the view hash check and of the GDS date clearing. passed with an empty HOME on clean clones of commit `5a7c464` (685 s, beside two builds' route stages) and of commit `d7c04d1` (about 605 s, beside a views run); later commits change records only |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check and the single-cycle path check on the global placement; the single-cycle check's bad-input test; both lane counts, the four-state reset simulation, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `44f4910` (616 s, beside run r18b's global-route repair), and before that on commits `5a7c464` (685 s) and `d7c04d1` (about 605 s); later commits change records only |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make final` | The clock tree, routing, the ECO on the routed database, fill and GDS |
 | `make views` | The hand-off views from the final database (integration notes, section Hand-off views) |
@@ -137,7 +137,7 @@ Closed (each with its run or commit):
   same for Release 1.1.
 - Hand-off views from the release run, with the hand-off SDC for each mode
   and corner read back without the sign-off's helper.
-- CI: `.ci/run` passed on clean clones of commits `5a7c464` and `d7c04d1` (685 and about 605 s); before that in 601 s on a clean clone of commit `374ad90`
+- CI: `.ci/run` passed on a clean clone of commit `44f4910` (616 s), and on commits `5a7c464` and `d7c04d1` (685 and about 605 s); before that in 601 s on a clean clone of commit `374ad90`
   with an empty HOME (and in 658 s on commit `66424eb`, beside run r16's
   clock tree and global route).
 
