@@ -44,17 +44,122 @@ foreach iterm $sram_pins {
 }
 puts "CTS SRAM clock pins taken off the tree: [llength $sram_pins]"
 
+proc place_at { inst x y } {
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+# CLOCK GATES
+# On trial trees of run r19's placement every register that the clock
+# reached last sat behind a clock gate. Three causes were found there, and
+# each is taken out before the tree is built:
+# - Some gates serve registers across the whole block (a lane pair's span
+#   16 to 200 um in x). Each gate's registers are split in halves across the
+#   longer side of their bounding box until every part fits in a square of
+#   60 um, and every part after the first gets a copy of the gate on the
+#   same clock, enable and test enable, at the part's centroid.
+# - Some gates stand far from their registers (the gate table's capture gate
+#   110 um away), which put repeaters between the gate and its subtree. A
+#   gate more than 30 um from its first part's centroid moves there.
+# - The RVT gate took 80 ps on a long wire at SS. Every gate takes the SLVT
+#   flavour of the same cell, which has the same footprint and function.
+set clone_span 60.0                    ;# um
+set gate_reach 30.0                    ;# um
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set dbu [$block getDbUnitsPerMicron]
+
+proc sink_span { sinks } {
+  set xs [lmap sink $sinks { lindex $sink 1 }]
+  set ys [lmap sink $sinks { lindex $sink 2 }]
+  set dx [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] }]
+  set dy [expr { [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
+  return [list $dx $dy]
+}
+
+proc split_sinks { sinks limit } {
+  lassign [sink_span $sinks] dx dy
+  if { max($dx, $dy) <= $limit || [llength $sinks] < 2 } {
+    return [list $sinks]
+  }
+  set axis [expr { $dx >= $dy ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr { [llength $sorted] / 2 }]
+  return [concat [split_sinks [lrange $sorted 0 [expr { $half - 1 }]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+proc centroid { sinks } {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  return [list [expr { $sum_x / [llength $sinks] }] [expr { $sum_y / [llength $sinks] }]]
+}
+
+set clone_count 0
+set cloned_gates 0
+set moved_gates 0
+foreach gate [$block getInsts] {
+  if { ![string match ICG* [[$gate getMaster] getName]] } {
+    continue
+  }
+  $gate swapMaster $gate_master
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set parts [split_sinks $sinks [expr { $clone_span * $dbu }]]
+
+  lassign [centroid [lindex $parts 0]] x y
+  lassign [$gate getLocation] gate_x gate_y
+  if { abs($gate_x - $x) + abs($gate_y - $y) > $gate_reach * $dbu } {
+    place_at $gate $x $y
+    incr moved_gates
+  }
+
+  if { [llength $parts] > 1 } {
+    incr cloned_gates
+  }
+  foreach part [lrange $parts 1 end] {
+    incr clone_count
+    set clone [odb::dbInst_create $block $gate_master clock_gate_clone_$clone_count]
+    set clone_net [odb::dbNet_create $block clock_gate_clone_${clone_count}_gclk]
+    $clone_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$clone findITerm GCLK] connect $clone_net
+    foreach sink $part {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    place_at $clone {*}[centroid $part]
+  }
+}
+puts "CTS clock gates: $clone_count copies for $cloned_gates gates, $moved_gates gates moved to their registers"
+detailed_placement -max_displacement 60
+step_hash cts clock_gates
+
 # CLOCK TREE
 # Run r18's tree used BUFx12 alone, 2,487 of them with 933 dummy loads for
 # 11,192 clock pins, one BUFx12 leaf for every 4.5 pins. Leaves now take up
 # to 16 pins within 35 um from BUFx4, BUFx8 or BUFx12, which keeps the leaf
 # slew near run r18's at SS. Clock gates are sinks of a macro tree of their
-# own, clustered tighter than the stock 168 um so that nearby gates share a
-# buffer.
+# own, with up to 4 gates within 40 um on a buffer: on trial trees that took
+# the mean latency at SS from 487 to 474 ps against 8 gates within 60 um. The builder's detours round the SRAMs added about 20 ps of latency
+# on trial trees, so it builds without them, and legalisation moves any
+# buffer that stands over an SRAM into the channels.
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 16 \
+  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -sink_clustering_size 16 -no_obstruction_aware \
   -sink_clustering_max_diameter 35 -dont_use_dummy_load -repair_clock_nets \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 60
+  -macro_clustering_size 4 -macro_clustering_max_diameter 40
 step_hash cts clock_tree_synthesis
 set_propagated_clock [all_clocks]
 
@@ -265,11 +370,6 @@ proc mean_arrival { iterms side } {
     set total [expr { $total + [pin_arrival $iterm $side] }]
   }
   return [expr { $total / [llength $iterms] }]
-}
-
-proc place_at { inst x y } {
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
 }
 
 proc distance_to { inst x y } {

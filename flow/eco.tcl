@@ -130,7 +130,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
     }
   }
   puts "ECO [llength $swaps] threshold swaps, [llength $resized] other resizes"
-  if { [llength $resized] == 0 || ($new_cells && [worst_hold_slack] < 0) || $round == 3 } {
+  if { [llength $resized] == 0 || ($new_cells && [worst_hold_slack] < $hold_margin) || $round == 3 } {
     break
   }
   foreach change $resized {
@@ -147,8 +147,10 @@ foreach inst $held {
 }
 
 # SLEW, CAPACITANCE AND HOLD
-# Hold misses that the swaps leave get a delay cell each, and drivers over
-# the slew limit a larger cell on the way (flow/eco_cells.tcl). The new and
+# Paths that the swaps leave under the hold margin get a delay cell each,
+# and drivers over the slew limit a larger cell on the way
+# (flow/eco_cells.tcl). Run r19 added cells only below 0 ps and ended at
+# +0.85 ps at FF, under the integration margin. The new and
 # resized cells are legalised around the kept cells, and then every signal
 # net is routed again from new guides, which takes about as long as the
 # route stage's detailed route. Rerouting only the nets of the changed
@@ -162,10 +164,10 @@ foreach inst $held {
 set eco_markers $route_markers
 set routed 0
 set hold_slack [worst_hold_slack]
-if { $hold_slack < 0 && !$new_cells } {
+if { $hold_slack < $hold_margin && !$new_cells } {
   puts "ECO new cells left out (ECO_NEW_CELLS = 0): worst hold slack [format %.1f $hold_slack] ps stays"
 }
-if { $hold_slack < 0 && $new_cells } {
+if { $hold_slack < $hold_margin && $new_cells } {
   set resized_drivers [eco_slew_drivers]
   set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
   unset_dont_use $delay_cells
