@@ -192,6 +192,43 @@ foreach inst [$block getInsts] {
 puts "CTS tree builder's balance buffers removed: $removed"
 step_hash cts balance_buffers_removed
 
+# GATED SUBTREES
+# The builder gives every clock net its root buffer, a BUFx16f, and the
+# levels under that root as well, so each of the 258 gated subtrees
+# started with up to seven BUFx16f. Inside the gated subtrees they become
+# BUFx12: on the trial tree this took the tree's power at TT, with every
+# clock toggling, from 20.4 to 18.2 mW, for 10 ps of latency at SS.
+set gated_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc resize_gated { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if { ![string match BUF* $master_name] } {
+      continue
+    }
+    if { $master_name eq "BUFx16f_ASAP7_75t_L" } {
+      $inst swapMaster $::gated_master
+      incr count
+    }
+    incr count [resize_gated [[$inst findITerm Y] getNet]]
+  }
+  return $count
+}
+
+set resized 0
+foreach inst [$block getInsts] {
+  if { [string match ICG* [[$inst getMaster] getName]] } {
+    incr resized [resize_gated [[$inst findITerm GCLK] getNet]]
+  }
+}
+puts "CTS gated subtrees: $resized BUFx16f made BUFx12"
+step_hash cts gated_subtrees
+
 # The few pclk registers lie across the whole block, and the tree builder's
 # long leaf wires gave them 120 ps of slew at SS. Clock wires are cut at
 # 70 um, which gave 48 ps at SS on the trial trees.
