@@ -571,6 +571,20 @@ write_db $build_dir/4_1_tree.odb
 set ::clock_tree_built 1
 read_sdc constraints/hortator_func.sdc
 estimate_parasitics -placement
+
+# The gate copies and moves stretch the enable and test enable nets across
+# the block. On run r20's tree stage the enables reached 1,166 ps of slew,
+# and the test enables, which the SDC holds at 0 so that the global-route
+# repair leaves them alone, still had 609 ps at the ECO. They are repaired
+# here with the case analysis lifted, as at placement.
+unset_case_analysis [get_ports scan_en]
+set cells_before_repair [llength [$block getInsts]]
+repair_design
+puts "CTS enable repair: [expr { [llength [$block getInsts]] - $cells_before_repair }] cells"
+step_hash cts repair_design
+read_sdc constraints/hortator_func.sdc
+estimate_parasitics -placement
+
 set timing_report $reports_dir/cts_timing.rpt
 set stream [open $timing_report w]
 foreach corner {ss ff} {
