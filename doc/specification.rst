@@ -598,6 +598,9 @@ test enable. We place one gate for each of these groups:
 Other wide register groups may be gated where it saves power, but no gate
 adds logic depth to the two fixed paths.
 
+The layout may hold several copies of one gate, each with its own part of
+the registers, and uses the SLVT flavour of the cell (Clock tree).
+
 Scan
 ----
 
@@ -631,8 +634,21 @@ inserts no dummy loads, and the chains of BUFx16f with which it balances
 the register tree against the gated subtrees from its own estimates are
 taken out again, because they stood on the latest paths.
 
+- Before the tree is built, a clock gate whose registers span more than
+  60 um is copied, one copy for each part of its registers that fits in a
+  60 um square (split in halves across the longer side), on the same clock,
+  enable and test enable. A gate more than 30 um from its registers moves
+  to their centroid, and every gate takes the SLVT flavour of ICGx2, whose
+  footprint and function are the same. Behind a gate that served registers
+  across the block, or stood 110 um from them, the clock reached its
+  registers last (trial trees on run r19's placement).
 - The register tree comes from the tree builder, with each clock gate as a
-  sink of the ungated tree and a tree of its own below it.
+  sink of the ungated tree and a tree of its own below it. The gates'
+  own tree puts up to 4 gates within 40 um on a buffer, and the builder
+  places its buffers without regard to the SRAMs, which legalisation then
+  clears. The builder gives every gated subtree a BUFx16f root and
+  BUFx16f on the levels below it, and these become BUFx12, which saves
+  power for a few ps of latency.
 - The gated branches are then balanced by hand. Every branch is delayed up
   to the latest register of its clock in steps of one BUFx2, inserted as
   high in the tree as the latest register below allows. The builder alone

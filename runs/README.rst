@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 to r11 and r13 to r19, the final database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11 and r13 to r20, the final database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -247,6 +247,18 @@ without taps or macros.
      - 0; the ECO made threshold swaps only
      - 11,705.1 (sign-off)
      - `r19_power_area.rst`_
+   * - r20
+     - ee5e44c; clock gates placed for the tree (development run, ECO
+       with ``ECO_NEW_CELLS=0``), SIGNOFF FAIL on ``slack``,
+       ``electrical`` and ``rebuilt``
+     - final (sign-off)
+     - +13.8
+     - 0
+     - -3.93
+     - 0
+     - 0; the ECO made threshold swaps only
+     - 11,668.2 (sign-off)
+     - `r20_clock_gates.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst
@@ -265,6 +277,7 @@ without taps or macros.
 .. _r17_repeatability.rst: r17_repeatability.rst
 .. _r18_release.rst: r18_release.rst
 .. _r19_power_area.rst: r19_power_area.rst
+.. _r20_clock_gates.rst: r20_clock_gates.rst
 
 Run r10 first ran as a clean clone of commit d5d6943 built with ``make cts
 THREADS=3`` while run r9 routed; its route was killed (exit 137) in the

@@ -21,7 +21,7 @@ byte, as that of runs r17a and r17b (commit `5a7c464`, the same stage
 inputs) and of run r18b, a second clean-clone build of commit `115df3f`.
 Release 1.1 (run r16) and Release 1.0 (run r14) are kept below as history.
 Release 1.3, which recovers power and area, is in progress (section
-Release 1.3); its development run r19 is not signed off.
+Release 1.3); its development runs r19 and r20 are not signed off.
 
 <img src="runs/r18_layout.png" width="640" alt="Final layout of run r18: the eight weight banks along the north with their hatched channels, the activation and scale stores in the south, standard cells in grey, and the empty notch to the northeast">
 
@@ -152,8 +152,12 @@ Closed (each with its run or commit):
 Open, and known weaknesses (none is a sign-off miss of Release 1.2):
 
 - Release 1.3's aims for power, area and clock latency are not met yet
-  (section Release 1.3, run r19), and run r19's hold at FF (+0.85 ps) is
-  under the integration margin.
+  (section Release 1.3, runs r19 and r20). Run r20 failed the sign-off's
+  slew limit on the clock gates' test enables and hold at FF by 3.9 ps on
+  one APB input.
+- An ECO that adds even one cell routes every signal net again, about an
+  hour at this size (run r20 wanted one delay cell and was run with
+  `ECO_NEW_CELLS=0` instead).
 
 - The margins are thin: setup +10.05 ps at SS, 0.05 ps over the
   integration margin's +10 ps (the fill port's window, `fill_tdata[16]`
@@ -192,24 +196,38 @@ Release 1.3 recovers power and area at their causes, with the ports,
 budgets, outline, floorplan and RTL of Release 1.2 (specification, section
 Power and area). `make power-classes` (after the sign-off) splits the
 standard cells' area and power by class, and `make clock-tree` gives the
-tree by level. Run r19 (`runs/r19_power_area.rst`) is a development run of
-commit `899170d` with a new clock tree: BUFx24 on the clock pins, BUFx4 to
-BUFx12 leaves of up to 16 pins, no dummy loads, and the tree builder's
-balance chains replaced by measured BUFx2 steps.
+tree by level. Two development runs have been made, neither a release:
 
-| Aim | Run r18 | Run r19 | Status |
-|---|---|---|---|
-| Power outside the SRAMs at most 39.8 mW at TT | 44.21 mW | 40.72 mW (clock tree 9.84 to 6.31 mW) | open |
-| Standard-cell area at most 11,238 um2 | 11,829.1 um2 | 11,705.1 um2 | open |
-| clk latency at SS at most 450 ps | 564.0 ps | 517.4 ps | open |
+- Run r19 (`runs/r19_power_area.rst`, commit `899170d`): BUFx24 on the
+  clock pins, BUFx4 to BUFx12 leaves of up to 16 pins, no dummy loads, and
+  the tree builder's balance chains replaced by measured BUFx2 steps.
+- Run r20 (`runs/r20_clock_gates.rst`, commit `ee5e44c`): the clock gates
+  placed for the tree before it is built (copies of gates whose registers
+  span more than 60 um, gates moved to their registers, SLVT gates, smaller
+  clusters of gates, BUFx12 in place of BUFx16f below the gates), and the
+  ECO's delay cells below the 6 ps hold margin. It ran its ECO with
+  `ECO_NEW_CELLS=0`, since the one delay cell that the ECO wanted would
+  have cost an hour's route of every net.
 
-Run r19 gave SIGNOFF FAIL on `rebuilt` alone (its views are not Release
-1.2's), setup +14.4 ps at SS, but hold only +0.85 ps at FF, under the +5 ps
-integration margin. Keeping registers inverted to drop the QN inverters
-(231 um2 at synthesis) fails the sign-off's RTL comparison, so the mapping
-of Release 1.2 stays. Clones of the clock gates gave 459 ps at the tree
-stage and passed the sign-off's RTL, netlist, structure and crossing
-checks there; they are the next attempt (the record gives every trial).
+| Aim | Run r18 | Run r19 | Run r20 | Status |
+|---|---|---|---|---|
+| Power outside the SRAMs at most 39.8 mW at TT | 44.21 mW | 40.72 mW (clock tree and gates 6.46 mW) | 41.58 mW (clock tree and gates 7.53 mW) | open |
+| Standard-cell area at most 11,238 um2 | 11,829.1 um2 | 11,705.1 um2 | 11,668.2 um2 | open |
+| clk latency at SS at most 450 ps | 564.0 ps | 517.4 ps | 455.8 ps | open |
+
+The gate copies took 62 ps off the latency but added 1.07 mW of clock tree
+and gate power, so run r20's power outside the SRAMs is 0.86 mW above run
+r19's; the latency aim is missed by 5.8 ps.
+
+Run r20 gave SIGNOFF FAIL on three checks: `rebuilt` (its views are not
+Release 1.2's), `electrical` (35 test enable pins of the clock gates, up to
+490 ps of slew against 320 ps) and `slack` (hold -3.9 ps at FF on one APB
+input, `apb_paddr[8]`). The gate copies stretched the test enable nets,
+which the SDC holds at 0 so that no repair after placement touched them;
+the tree stage now repairs them with the case analysis lifted (commit
+`32aaf83`, not yet run). Setup was +13.8 ps at SS. Keeping registers
+inverted fails the sign-off's RTL comparison, and synthesis without ABC's
+buffering gave a larger placed design, so the mapping of Release 1.2 stays.
 
 ## Release 1.2
 
