@@ -660,6 +660,9 @@ taken out again, because they stood on the latest paths.
   channels), and BUFx2 steps bring its clock 40 ps ahead of the mean of the
   flops that drive it at FF. That is about 90 ps at SS, where the read path
   gains it and the write path loses it.
+- The clock gates' enable and test enable nets are repaired for slew and
+  capacitance after the tree, with the case analysis on ``scan_en`` lifted,
+  because the copies and moves stretch them across the block.
 - After the tree the SDC is read again, because port budgets count from
   the registers' mean clock arrival, and setup is repaired at SS and hold
   at SS and FF, in up to four rounds while the worst hold slack improves.
