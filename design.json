@@ -5,6 +5,7 @@
     "rtl/clock_gate.sv",
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_sample.sv",
     "rtl/sram_bank.sv",
     "rtl/sram_scale.sv",
     "rtl/sram_activation.sv",

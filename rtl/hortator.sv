@@ -50,13 +50,21 @@ module hortator
 );
 
   // CORE RESET
-  logic core_reset_n;
+  // Copy 0 of the synchroniser's second stage resets the core. Copies 1 to 5
+  // each gate one handshake output, so that each can be placed at its own
+  // pin: one flop for all five, placed anywhere, missed the output budgets.
+  localparam int PORT_RELEASES = 5;
 
-  reset_sync u_core_reset (
+  logic [PORT_RELEASES:0] core_release_n;
+  logic                   core_reset_n;
+
+  reset_sync #(.COPIES(PORT_RELEASES + 1)) u_core_reset (
     .clk           (clk),
     .async_reset_n (rst_n),
-    .sync_reset_n  (core_reset_n)
+    .sync_reset_n  (core_release_n)
   );
+
+  assign core_reset_n = core_release_n[0];
 
   // The chains are stitched in the netlist, so the scan inputs have no
   // load here.
@@ -67,21 +75,21 @@ module hortator
   assign scan_out = '0;
 
   // HANDSHAKE OUTPUTS
-  // The raw reset gates the five handshake outputs, so no transfer completes
-  // at the edge where a reset is first seen, and the path from the pin is
-  // wire and one gate. Each output's own flop is cleared synchronously by
-  // core_reset_n and stays low until the core is released.
+  // Each output's own flop is cleared synchronously by the core reset, and
+  // is still high at the first edge after a reset pulse that ends between
+  // two edges. The synchroniser's copies clear as rst_n falls and stay low
+  // until the core is released, so no transfer completes in between.
   logic cmd_ready_core;
   logic rsp_valid_core;
   logic fill_tready_core;
   logic act_tready_core;
   logic res_tvalid_core;
 
-  assign cmd_ready = cmd_ready_core && rst_n;
-  assign rsp_valid = rsp_valid_core && rst_n;
-  assign fill_tready = fill_tready_core && rst_n;
-  assign act_tready = act_tready_core && rst_n;
-  assign res_tvalid = res_tvalid_core && rst_n;
+  assign cmd_ready = cmd_ready_core && core_release_n[1];
+  assign rsp_valid = rsp_valid_core && core_release_n[2];
+  assign fill_tready = fill_tready_core && core_release_n[3];
+  assign act_tready = act_tready_core && core_release_n[4];
+  assign res_tvalid = res_tvalid_core && core_release_n[5];
 
   // SEQUENCER
   logic                      rejected_event;

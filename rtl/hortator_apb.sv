@@ -27,13 +27,17 @@ module hortator_apb (
 );
 
   // RESETS
-  // core_ready falls as soon as rst_n falls and rises two pclk edges after
-  // it, so even a short core reset pulse is seen here.
+  // core_seen falls as soon as rst_n falls, so even a short core reset pulse
+  // is seen here. It falls at any time, though, so the state, request, ready
+  // and read data flops read the core reset only through core_ready, which
+  // falls at the first pclk edge after rst_n and rises two edges after rst_n
+  // rises.
   logic apb_reset_n;
+  logic core_seen;
   logic core_ready;
 
   reset_sync u_apb_reset (.clk(pclk), .async_reset_n(presetn), .sync_reset_n(apb_reset_n));
-  reset_sync u_core_reset (.clk(pclk), .async_reset_n(rst_n), .sync_reset_n(core_ready));
+  reset_sample u_core_reset (.clk(pclk), .async_reset_n(rst_n), .seen_reset_n(core_seen), .sampled_reset_n(core_ready));
 
   // ACKNOWLEDGE
   logic acknowledge;
@@ -50,7 +54,10 @@ module hortator_apb (
   // TRANSFER
   // A transfer starts in its setup phase. A refused access still waits two
   // cycles, so that every transfer has at least two wait states. A new
-  // request is raised only once the acknowledge of the last one has fallen.
+  // request is raised only once the acknowledge of the last one has fallen,
+  // and the request is high only in the REQUEST state. An acknowledge that
+  // arrives after rst_n has fallen still ends the access with an error, and
+  // error is the one flop that reads core_seen directly.
   typedef enum logic [1:0] {
     IDLE,
     REQUEST,
@@ -76,6 +83,7 @@ module hortator_apb (
       ready <= 1'b0;
       error <= 1'b0;
     end else begin
+      apb_request <= 1'b0;
       ready <= 1'b0;
       error <= 1'b0;
       case (state)
@@ -90,11 +98,12 @@ module hortator_apb (
         REQUEST: begin
           if (!core_ready) begin
             state <= REFUSE;
-            apb_request <= 1'b0;
           end else if (acknowledge) begin
             state <= IDLE;
-            apb_request <= 1'b0;
             ready <= 1'b1;
+            error <= !core_seen;
+          end else begin
+            apb_request <= 1'b1;
           end
         end
         REFUSE: begin

@@ -131,8 +131,6 @@ module hortator_compute
   logic        word_pass_last;
   logic        word_block_end;
   logic        word_router;
-  logic [3:0]  top_expert;
-  logic [3:0]  second_expert;
   logic [8:0]  top_gate;
   logic [8:0]  second_gate;
 
@@ -168,6 +166,11 @@ module hortator_compute
   logic [6:0]  lookup_index;
   logic [17:0] lookup_data;
   logic        lookup_busy;
+  logic        answer_taken;
+  logic [3:0]  answer_top_expert;
+  logic [3:0]  answer_second_expert;
+  logic [8:0]  answer_top_gate;
+  logic [8:0]  answer_second_gate;
 
   hortator_gating u_gating (
     .clk            (clk),
@@ -182,11 +185,14 @@ module hortator_compute
     .lookup_capture (lookup_capture),
     .lookup_index   (lookup_index),
     .lookup_data    (lookup_data),
-    .top_expert     (top_expert),
-    .second_expert  (second_expert),
-    .top_gate       (top_gate),
-    .second_gate    (second_gate),
-    .lookup_busy    (lookup_busy)
+    .top_gate             (top_gate),
+    .second_gate          (second_gate),
+    .lookup_busy          (lookup_busy),
+    .answer_taken         (answer_taken),
+    .answer_top_expert    (answer_top_expert),
+    .answer_second_expert (answer_second_expert),
+    .answer_top_gate      (answer_top_gate),
+    .answer_second_gate   (answer_second_gate)
   );
 
   hortator_gate_table u_gate_table (
@@ -214,10 +220,11 @@ module hortator_compute
     .word_block_end     (word_block_end),
     .word_router        (word_router),
     .lookup_busy        (lookup_busy),
-    .top_expert         (top_expert),
-    .second_expert      (second_expert),
-    .top_gate           (top_gate),
-    .second_gate        (second_gate),
+    .answer_taken       (answer_taken),
+    .top_expert         (answer_top_expert),
+    .second_expert      (answer_second_expert),
+    .top_gate           (answer_top_gate),
+    .second_gate        (answer_second_gate),
     .result_credit      (result_credit),
     .pass_done          (pass_done),
     .pass_top_expert    (pass_top_expert),

@@ -17,12 +17,17 @@ module hortator_gating (
   output logic [6:0]  lookup_index,
   input  logic [17:0] lookup_data,
 
-  // KEPT RESULT
-  output logic [3:0]  top_expert,
-  output logic [3:0]  second_expert,
+  // GATES OF THE LAST LOOKUP, FOR MERGE
   output logic [8:0]  top_gate,
   output logic [8:0]  second_gate,
-  output logic        lookup_busy
+  output logic        lookup_busy,
+
+  // OLDEST ANSWER NOT YET TAKEN
+  input  logic        answer_taken,
+  output logic [3:0]  answer_top_expert,
+  output logic [3:0]  answer_second_expert,
+  output logic [8:0]  answer_top_gate,
+  output logic [8:0]  answer_second_gate
 );
 
   // CONTROL
@@ -104,19 +109,43 @@ module hortator_gating (
     lookup_index <= (|shifted[32:7]) ? 7'd127 : shifted[6:0];
   end
 
-  // KEPT EXPERTS AND GATES
+  // KEPT GATES
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      top_expert <= '0;
-      second_expert <= '0;
       top_gate <= '0;
       second_gate <= '0;
     end else if (gate_pending) begin
-      top_expert <= top_row;
-      second_expert <= second_row;
       top_gate <= lookup_data[8:0];
       second_gate <= lookup_data[17:9];
     end
   end
+
+  // ANSWER QUEUE
+  // A router pass takes its answer when its last result beat has gone. At
+  // four lanes the result credits let the next router pass finish its
+  // lookup before then, so each lookup's answer waits here for its own pass.
+  // Two entries suffice, because the credits stop a third router pass
+  // before its last block.
+  logic [25:0] answers [2];
+  logic        answer_write;
+  logic        answer_read;
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      answer_write <= 1'b0;
+      answer_read <= 1'b0;
+    end else begin
+      answer_write <= answer_write ^ gate_pending;
+      answer_read <= answer_read ^ answer_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (gate_pending) begin
+      answers[answer_write] <= {top_row, second_row, lookup_data};
+    end
+  end
+
+  assign {answer_top_expert, answer_second_expert, answer_second_gate, answer_top_gate} = answers[answer_read];
 
 endmodule

@@ -16,6 +16,7 @@ module hortator_result_buffer
 
   // GATING
   input  logic         lookup_busy,
+  output logic         answer_taken,
   input  logic [3:0]   top_expert,
   input  logic [3:0]   second_expert,
   input  logic [8:0]   top_gate,
@@ -203,6 +204,7 @@ module hortator_result_buffer
     end
   end
 
+  assign answer_taken = pass_done && pass_router;
   assign pass_top_expert = pass_router ? top_expert : 4'd0;
   assign pass_second_expert = pass_router ? second_expert : 4'd0;
   assign pass_top_gate = pass_router ? top_gate : 9'd0;

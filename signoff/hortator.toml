@@ -133,7 +133,7 @@ reason = "held while the acknowledge is high, and taken by the APB side only wit
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asserted asynchronously and released through reset_sync, rst_n on clk and on pclk, presetn on pclk"
+reason = "asserted asynchronously and released through reset_sync, rst_n on clk and presetn on pclk; on pclk rst_n goes through reset_sample, whose second stage changes only at pclk edges and is the only copy that the APB slave's state, request, ready and read data flops read, while its first stage reaches the error flag alone"
 
 # COVERAGE
 # Each half of a merged row sums 32 groups, each below 2^23 in magnitude
