@@ -14,7 +14,7 @@ export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR ECO_NEW_CELLS
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: reports path-classes hold-cells clock-tree power-classes synth floorplan gpl place cts route eco final views views-record view-hashes view-hashes-test gds-dates-test step-hashes picture ci signoff signoff-run own-checks bench early check-gpl check-final single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x reference-model clean FORCE
+.PHONY: reports path-classes hold-cells clock-tree power-classes synth floorplan gpl place cts route eco final views views-record view-hashes view-hashes-test gds-dates-test step-hashes picture ci signoff signoff-run own-checks bench early check-gpl check-final outline-test single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x reference-model clean FORCE
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -25,8 +25,11 @@ $(error no RTL files read from design.json: is jq installed?)
 endif
 SDC_FILES := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 COMMON_INPUTS := $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/png.tcl $(SDC_FILES)
-SYNTH_INPUTS := design.json $(RTL_FILES) $(FLOW_DIR)/synth.tcl
-FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(COMMON_INPUTS)
+# Synthesis reads only the top and the file list of design.json, so the
+# bench's entries there do not start a new layout.
+SYNTH_INPUTS := $(RTL_FILES) $(FLOW_DIR)/synth.tcl
+SYNTH_DESIGN := $(shell jq -c '{top, files}' design.json | sha256sum | cut -c1-64)
+FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/outline.tcl $(COMMON_INPUTS)
 GPL_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(COMMON_INPUTS)
 PLACE_INPUTS := $(BUILD_DIR)/3_gpl.odb $(FLOW_DIR)/place.tcl $(COMMON_INPUTS)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(COMMON_INPUTS)
@@ -50,7 +53,7 @@ define stage_hash
 endef
 
 $(HASH_DIR)/synth.sha256: $(SYNTH_INPUTS) FORCE
-	$(call stage_hash,$(SYNTH_INPUTS))
+	$(call stage_hash,$(SYNTH_INPUTS),design $(SYNTH_DESIGN))
 
 $(HASH_DIR)/floorplan.sha256: $(FLOORPLAN_INPUTS) FORCE
 	$(call stage_hash,$(FLOORPLAN_INPUTS),threads $(THREADS))
@@ -188,10 +191,11 @@ step-hashes:
 # CHECKS
 # CI judges the database from global placement, before legalisation;
 # make signoff judges the final one.
-check-gpl: $(BUILD_DIR)/3_gpl.odb $(FLOW_DIR)/check_floorplan.tcl
+OUTLINE_FILES := $(FLOW_DIR)/outline.tcl views/$(DESIGN).lef
+check-gpl: $(BUILD_DIR)/3_gpl.odb $(FLOW_DIR)/check_floorplan.tcl $(OUTLINE_FILES)
 	CHECK_DB=$(BUILD_DIR)/3_gpl.odb CHECK_GLOBAL=1 $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(LOG_DIR)/check_gpl.log
 
-check-final: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/check_floorplan.tcl
+check-final: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/check_floorplan.tcl $(OUTLINE_FILES)
 	CHECK_DB=$(BUILD_DIR)/6_final.odb $(OPENROAD) $(FLOW_DIR)/check_floorplan.tcl | tee $(LOG_DIR)/check_final.log
 
 single-cycle: $(BUILD_DIR)/3_gpl.odb $(FLOW_DIR)/check_single_cycle.tcl
@@ -205,6 +209,11 @@ single-cycle-final: $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/check_single_cycle.tcl
 # added in each path class.
 single-cycle-test: $(BUILD_DIR)/1_synth.v
 	bash tests/single_cycle/run.sh $(BUILD_DIR)/1_synth.v build/single_cycle_test
+
+# The layout check must fail on a pin moved by a slot and on a die without
+# its notch.
+outline-test: $(BUILD_DIR)/3_gpl.odb $(FLOW_DIR)/check_floorplan.tcl $(OUTLINE_FILES)
+	bash tests/outline/run.sh $(BUILD_DIR)/3_gpl.odb build/outline_test
 
 scan-shift: $(BUILD_DIR)/6_final.odb
 	bash tests/scan/run.sh $(BUILD_DIR)/6_final.v $(BUILD_DIR)/reports/scan_chains.txt
@@ -228,7 +237,7 @@ reference-model:
 	python3 tests/run_reference_model_tests.py
 
 # CI stops the flow at global placement.
-ci: bench gpl early check-gpl single-cycle single-cycle-test lanes reset-x reference-model view-hashes-test gds-dates-test
+ci: bench gpl early check-gpl outline-test single-cycle single-cycle-test lanes reset-x reference-model view-hashes-test gds-dates-test
 
 # FULL SIGN-OFF
 # Every stage to the final database, then the views (which the sign-off's

@@ -104,6 +104,101 @@ if { abs($aspect / (4.0 / 3.0) - 1.0) > 0.01 || abs($notch_width_share - 0.35) >
   pass "outline: $outline"
 }
 
+# FROZEN OUTLINE
+# The die polygon must be exactly the frozen one, and every signal pin must
+# stand where the released LEF has it, on the same layer. CHECK_PINS_LEF
+# names another LEF to compare with.
+source $::env(FLOW_DIR)/outline.tcl
+proc to_dbu { value } {
+  return [expr { round($value * $::dbu) }]
+}
+set frozen_llx [to_dbu [expr { $frozen_die_width - $frozen_notch_width }]]
+set frozen_lly [to_dbu [expr { $frozen_die_height - $frozen_notch_height }]]
+set frozen_points [list 0 0 [to_dbu $frozen_die_width] 0 [to_dbu $frozen_die_width] $frozen_lly \
+  $frozen_llx $frozen_lly $frozen_llx [to_dbu $frozen_die_height] 0 [to_dbu $frozen_die_height]]
+set frozen_text "[format %.3f $frozen_die_width] x [format %.3f $frozen_die_height] um less a notch of\
+  [format %.3f $frozen_notch_width] x [format %.3f $frozen_notch_height] um"
+if { [lsort -integer -unique $die_points] ne [lsort -integer -unique $frozen_points]
+     || [llength $die_points] != [llength $frozen_points] || $die_width != [to_dbu $frozen_die_width]
+     || $die_height != [to_dbu $frozen_die_height] || $notch_llx != $frozen_llx || $notch_lly != $frozen_lly } {
+  fail "frozen outline: the die polygon is ([join $die_points {, }]) dbu, not $frozen_text"
+} else {
+  pass "frozen outline: $frozen_text"
+}
+set core_box [$block getCoreArea]
+set margin [to_dbu $frozen_core_margin]
+if { [$core_box xMin] != $margin || [$core_box yMin] != $margin
+     || [$core_box xMax] != $die_width - $margin || [$core_box yMax] != $die_height - $margin } {
+  fail "frozen outline: the core is not [format %.2f $frozen_core_margin] um inside the die"
+}
+
+set pins_lef $frozen_pins_lef
+if { [info exists ::env(CHECK_PINS_LEF)] } {
+  set pins_lef $::env(CHECK_PINS_LEF)
+}
+if { ![file exists $pins_lef] } {
+  fail "frozen pins: $pins_lef is missing"
+} else {
+  set stream [open $pins_lef]
+  set pin_name ""
+  set layer ""
+  set lef_size ""
+  set lef_pins {}
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if { [regexp {^SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height] } {
+      set lef_size [list [to_dbu $width] [to_dbu $height]]
+    } elseif { [regexp {^PIN\s+(\S+)$} $line -> pin_name] } {
+      set layer ""
+    } elseif { [regexp {^END\s+(\S+)$} $line -> ended] && $ended eq $pin_name } {
+      set pin_name ""
+    } elseif { $pin_name ne "" && [regexp {^LAYER\s+(\S+)\s*;} $line -> layer] } {
+    } elseif { $pin_name ne "" && $layer ne "" && [regexp {^RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1] } {
+      dict lappend lef_pins $pin_name [list $layer [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+    }
+  }
+  close $stream
+  if { $lef_size ne [list [to_dbu $frozen_die_width] [to_dbu $frozen_die_height]] } {
+    fail "frozen pins: $pins_lef gives the size [join $lef_size { by }] dbu, not the frozen die"
+  }
+  set moved 0
+  set compared 0
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if { [$bterm getSigType] eq "POWER" || [$bterm getSigType] eq "GROUND" } {
+      continue
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set released {}
+    if { [dict exists $lef_pins $name] } {
+      set released [dict get $lef_pins $name]
+    }
+    incr compared
+    if { [lsort $shapes] ne [lsort $released] } {
+      if { $moved < 10 } {
+        fail "frozen pins: $name is at {$shapes}, the released LEF has {$released} (dbu)"
+      }
+      incr moved
+    }
+  }
+  foreach name [dict keys $lef_pins] {
+    if { $name ne "VDD" && $name ne "VSS" && [$block findBTerm $name] eq "NULL" } {
+      fail "frozen pins: the released LEF has $name, which the block lacks"
+      incr moved
+    }
+  }
+  if { $moved == 0 } {
+    pass "frozen pins: $compared signal pins where $pins_lef has them"
+  } elseif { $moved > 10 } {
+    fail "frozen pins: [expr { $moved - 10 }] more pins moved"
+  }
+}
+
 # UTILIZATION
 # Fillers and decaps of the routed database count as free sites.
 set core_area [polygon_area [polygon_points [$block getCoreAreaPolygon]]]

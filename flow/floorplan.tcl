@@ -44,7 +44,7 @@ proc names_of { objects } {
   return $names
 }
 
-# SIZE FROM THE NETLIST
+# CELL AREA
 # Flops are counted at the area of their scan twins, which replace them below.
 set cell_area 0.0
 set macro_area 0.0
@@ -61,51 +61,60 @@ foreach inst [$block getInsts] {
   set cell_area [expr { $cell_area + [um [$master getWidth]] * [um [$master getHeight]] }]
 }
 
-set target_utilization 0.46
-set aspect [expr { 4.0 / 3.0 }]
-set notch_width_share 0.35
-set notch_height_share 0.40
-set core_margin 2.16                   ;# 8 rows, so the south core edge sits on an M4 track
 set row_height 0.27
 set site_width 0.054
 set macro_grid 0.144                   ;# M3 and M5 tracks both cross a macro's pin edge
 
-# Taps: two endcaps per row and one tap per row every two tap distances.
-set tap_master_area [expr { 0.108 * $row_height }]
-set tap_area 0.0
-for { set pass 0 } { $pass < 3 } { incr pass } {
-  set needed [expr { ($cell_area + $tap_area + $macro_area) / $target_utilization }]
-  set a [expr { $aspect * (1.0 - $notch_width_share * $notch_height_share) }]
-  set b [expr { -2.0 * $core_margin * ($aspect + 1.0) }]
-  set c [expr { 4.0 * $core_margin * $core_margin - $needed }]
-  set die_height [expr { (-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a) }]
-  set rows [expr { ($die_height - 2.0 * $core_margin) / $row_height }]
-  set row_length [expr { $needed / ($die_height - 2.0 * $core_margin) }]
-  set tap_area [expr { $rows * (2.0 + $row_length / (2.0 * $tap_distance)) * $tap_master_area }]
+# FROZEN OUTLINE
+# The core sits 8 rows inside the die, so its south edge is on an M4 track.
+source $flow_dir/outline.tcl
+set die_width $frozen_die_width
+set die_height $frozen_die_height
+set core_margin $frozen_core_margin
+set notch_llx [expr { $die_width - $frozen_notch_width }]
+set notch_lly [expr { $die_height - $frozen_notch_height }]
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr { $die_width - $core_margin }]
+set core_ury [expr { $die_height - $core_margin }]
+set core_urx_west [expr { $notch_llx - $core_margin }]
+set core_ury_east [expr { $notch_lly - $core_margin }]
+set core_height [expr { $core_ury - $core_lly }]
+foreach {name value grid} [list "core width" [expr { $core_urx - $core_llx }] $site_width \
+    "core width west of the notch" [expr { $core_urx_west - $core_llx }] $site_width \
+    "core height" $core_height $row_height "core height under the notch" [expr { $core_ury_east - $core_lly }] $row_height] {
+  if { abs($value / $grid - round($value / $grid)) > 1e-6 } {
+    error "FLOORPLAN frozen outline: $name [format %.3f $value] um is not on the $grid um grid"
+  }
 }
+
+# The outline was derived from the cell area at 46%; the utilization that
+# this netlist reaches in it is reported below. Taps are two endcaps per
+# row and one tap per row every two tap distances.
+set tap_master_area [expr { 0.108 * $row_height }]
+set rows [expr { round($core_height / $row_height) }]
+set row_length [expr { $core_urx - $core_llx }]
+set tap_area [expr { $rows * (2.0 + $row_length / (2.0 * $tap_distance)) * $tap_master_area }]
 puts "FLOORPLAN standard cells with scan flops [format %.1f $cell_area] um2"
 puts "FLOORPLAN taps, estimated [format %.1f $tap_area] um2"
 puts "FLOORPLAN macros [format %.1f $macro_area] um2"
-puts "FLOORPLAN notched core needed at [expr { $target_utilization * 100 }]%: [format %.1f $needed] um2"
-puts "FLOORPLAN unrounded die [format %.2f [expr { $aspect * $die_height }]] x [format %.2f $die_height] um"
 
-# OUTLINE ON THE PLACEMENT GRID
-# The width is rounded with the bank row: eight banks, four pin channels and
-# three gaps between backs fill the core west of the notch exactly, with every
-# bank on the 0.144 um macro grid. The height follows at 4:3 in whole rows.
+# BANK ROW
+# Eight banks, four pin channels and three gaps between backs fill the core
+# west of the notch, with every bank on the 0.144 um macro grid. The
+# channel is the widest that fits.
 set bank_master [$db findMaster fakeram_256x128]
 set bank_width [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 set bank_count [llength [instances_of fakeram_256x128]]
 set back_gap [expr { ceil($bank_width / $macro_grid) * $macro_grid - $bank_width }]
-
-set west_width [expr { (1.0 - $notch_width_share) * $aspect * $die_height - 2.0 * $core_margin }]
 set pair_count [expr { $bank_count / 2 }]
-set channel [expr { ($west_width - $bank_count * $bank_width - ($pair_count - 1) * $back_gap) / $pair_count }]
-set channel [expr { ceil(($channel + $bank_width) / $macro_grid) * $macro_grid - $bank_width }]
+set west_room [expr { $core_urx_west - $core_llx }]
+set channel [expr { ($west_room - $bank_count * $bank_width - ($pair_count - 1) * $back_gap) / $pair_count }]
+set channel [expr { floor(($channel + $bank_width) / $macro_grid + 1e-6) * $macro_grid - $bank_width }]
 
 # A channel carries the signal pins of two banks on the vertical layers M3,
-# M5 and M7, and is never made narrower than they need.
+# M5 and M7, and is never narrower than they need.
 set bank_signals 0
 foreach mterm [$bank_master getMTerms] {
   if { [$mterm getSigType] ne "POWER" && [$mterm getSigType] ne "GROUND" } {
@@ -115,24 +124,9 @@ foreach mterm [$bank_master getMTerms] {
 set vertical_tracks_per_um [expr { 1.0 / 0.036 + 1.0 / 0.048 + 1.0 / 0.064 }]
 set channel_floor [expr { 2 * $bank_signals / $vertical_tracks_per_um }]
 if { $channel < $channel_floor } {
-  puts "FLOORPLAN channel of [format %.3f $channel] um widened to the [format %.3f $channel_floor] um that\
+  error "FLOORPLAN channel of [format %.3f $channel] um is narrower than the [format %.3f $channel_floor] um that\
     [expr { 2 * $bank_signals }] signals need"
-  set channel [expr { ceil(($channel_floor + $bank_width) / $macro_grid) * $macro_grid - $bank_width }]
 }
-set west_width [expr { $bank_count * $bank_width + $pair_count * $channel + ($pair_count - 1) * $back_gap }]
-
-set core_llx $core_margin
-set core_lly $core_margin
-set core_urx_west [expr { ceil(($core_llx + $west_width) / $site_width - 1e-6) * $site_width }]
-set die_width [expr { ($core_urx_west + $core_margin) / (1.0 - $notch_width_share) }]
-set core_urx [expr { $core_llx + [snap [expr { $die_width - 2.0 * $core_margin }] $site_width] }]
-set die_width [expr { $core_urx + $core_margin }]
-set core_height [snap [expr { $die_width / $aspect - 2.0 * $core_margin }] $row_height]
-set die_height [expr { $core_height + 2.0 * $core_margin }]
-set core_ury [expr { $core_lly + $core_height }]
-set core_ury_east [expr { $core_lly + [snap [expr { (1.0 - $notch_height_share) * $die_height - 2.0 * $core_margin }] $row_height] }]
-set notch_llx [expr { $core_urx_west + $core_margin }]
-set notch_lly [expr { $core_ury_east + $core_margin }]
 
 set die_polygon [list 0 0 $die_width 0 $die_width $notch_lly $notch_llx $notch_lly $notch_llx $die_height 0 $die_height]
 set core_polygon [list $core_llx $core_lly $core_urx $core_lly $core_urx $core_ury_east \

@@ -164,7 +164,10 @@ proc worst_hold_slack { } {
 # (u_apb.apb_request to u_apb.apb_write_data[1], -6.7 ps at FF, from at
 # least +9.2 ps after the global-route repair), and so was its worst hold
 # at sign-off (apb_paddr[11] to u_apb.apb_word_address[7], +1.9 ps at FF).
-# Their setup pays nothing for it. A margin of 25 ps on every path with room
+# In run r20 the detailed route took 19.6 ps of hold from such a path
+# (apb_paddr[8] to u_apb.apb_word_address[6], -3.9 ps at sign-off), more than
+# the 15 ps given then, so the extra is now 30 ps. Their setup pays nothing
+# for it. A margin of 25 ps on every path with room
 # instead took 9,610 delay cells at the tree stage (an experiment on run
 # r16's tree), most of them on clk paths that held already.
 #
@@ -181,7 +184,7 @@ proc worst_hold_slack { } {
 # (RSZ-0064), so each pass is called again while it adds cells, up to four
 # rounds.
 set hold_setup_room 300
-set pclk_hold_extra 15
+set pclk_hold_extra 30
 
 # The SDC's hold uncertainty of a clock, in ps.
 proc sdc_hold_uncertainty { clock } {
