@@ -99,4 +99,5 @@ min = 0.875
 # Frozen outline: the 289.17 x 216.81 um rectangle around the notched die
 [[goal]]
 figure = "die_area_um2"
+min = 62690
 max = 62700
