@@ -118,8 +118,14 @@ set frozen_points [list 0 0 [to_dbu $frozen_die_width] 0 [to_dbu $frozen_die_wid
   $frozen_llx $frozen_lly $frozen_llx [to_dbu $frozen_die_height] 0 [to_dbu $frozen_die_height]]
 set frozen_text "[format %.3f $frozen_die_width] x [format %.3f $frozen_die_height] um less a notch of\
   [format %.3f $frozen_notch_width] x [format %.3f $frozen_notch_height] um"
-if { [lsort -integer -unique $die_points] ne [lsort -integer -unique $frozen_points]
-     || [llength $die_points] != [llength $frozen_points] || $die_width != [to_dbu $frozen_die_width]
+proc point_set { coordinates } {
+  set pairs {}
+  foreach {x y} $coordinates {
+    lappend pairs "$x,$y"
+  }
+  return [lsort -unique $pairs]
+}
+if { [point_set $die_points] ne [point_set $frozen_points] || $die_width != [to_dbu $frozen_die_width]
      || $die_height != [to_dbu $frozen_die_height] || $notch_llx != $frozen_llx || $notch_lly != $frozen_lly } {
   fail "frozen outline: the die polygon is ([join $die_points {, }]) dbu, not $frozen_text"
 } else {

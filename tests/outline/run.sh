@@ -12,9 +12,11 @@ mkdir -p "$scratch"
 scratch="$(readlink -f "$scratch")"
 threads="${THREADS:-4}"
 
-(cd "$root" && CHANGE_DB="$placed" CHANGE_OUT="$scratch" \
-  openroad -exit -no_init -threads "$threads" tests/outline/change_outline.tcl) > "$scratch/change.log" 2>&1 \
-  || { echo "outline test: FAIL, the changed databases were not written (see $scratch/change.log)"; exit 1; }
+for case in pin_moved no_notch; do
+  (cd "$root" && CHANGE_DB="$placed" CHANGE_OUT="$scratch" CHANGE_CASE="$case" \
+    openroad -exit -no_init -threads "$threads" tests/outline/change_outline.tcl) > "$scratch/change_$case.log" 2>&1 \
+    || { echo "outline test: FAIL, the $case database was not written (see $scratch/change_$case.log)"; exit 1; }
+done
 
 run_check() {
   (cd "$root" && CHECK_DB="$1" CHECK_GLOBAL=1 BUILD_DIR="$scratch" FLOW_DIR=flow \
