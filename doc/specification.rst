@@ -446,8 +446,16 @@ the pins.
 
 The gate table is read in two cycles. The lookup cycle, which is the third
 after the pass's last score, registers a 16-to-1 read within each row of
-16 entries, and the next cycle selects the row. The gates are kept at the
-end of that cycle, and a router pass's ``pass_done`` waits for them.
+16 entries, and the next cycle selects the row. At the end of that cycle
+the experts and gates enter a queue of two answers, and the gates are also
+kept for merge. A router pass's ``pass_done`` waits until no lookup is in
+flight and takes the oldest answer. The queue is needed at four lanes,
+where a router pass is four blocks: the four result credits then let the
+next router pass finish its lookup while the first pass's last beat still
+waits at the result stream. The credits stop a third router pass before
+its last block, so two entries suffice. Merge reads the kept gates at its
+own block ends, which in issue order come before any later router pass's
+scores.
 
 Throughput
 ----------
@@ -560,20 +568,30 @@ scan flops have no asynchronous reset. Datapath registers are not reset,
 and the gate table keeps its contents through a core reset.
 
 - ``cmd_ready``, ``fill_tready``, ``act_tready``, ``res_tvalid`` and
-  ``rsp_valid`` are gated at the ports with ``rst_n`` itself, and
-  ``apb_pready`` with the APB reset synchroniser's output. No transfer then
-  completes on the edge at which a reset is first seen. Each of the five
-  outputs comes from a flop that the synchronised core reset clears, so
-  they stay low until the core is released. The raw reset is used because
-  it reaches the north, east and south pins as wire and one gate, where a
-  synchroniser's output placed anywhere on the die missed the 489 ps left
-  after the command port's output budget by 318 ps (run r3). The path from
-  each reset port to these outputs is bounded by a maximum delay.
-- A second ``reset_sync``, clocked by ``pclk`` and cleared asynchronously
-  by ``rst_n``, marks the core reset on the APB side. A reset pulse of any
-  width clears it, including one shorter than a ``pclk`` period, so a
-  pending access always ends with ``apb_pslverr`` and its request is
-  dropped.
+  ``rsp_valid`` each come from a flop that the synchronised core reset
+  clears, and each is gated at its port by its own copy of the core reset
+  synchroniser's second stage. A copy clears as ``rst_n`` falls and rises
+  with the core's release, so the five outputs are low from the fall of
+  ``rst_n`` until the core is released, also after a pulse that ends
+  between two ``clk`` edges, when the output's own flop still holds 1 at
+  the next edge. Each copy drives one gate and is placed at its pin: a
+  single synchroniser output for all five, placed anywhere on the die,
+  missed the 489 ps left after the command port's output budget by 318 ps
+  (run r3). ``apb_pready`` is gated by the APB reset synchroniser's output.
+  The path from each reset port through the clear arcs to these outputs is
+  bounded by a maximum delay.
+- A ``reset_sample`` clocked by ``pclk`` marks the core reset on the APB
+  side. Its first stage is cleared by ``rst_n`` and rises at the first
+  ``pclk`` edge after it, so a pulse of any width is caught. Its second
+  stage has no asynchronous clear: it falls at the first ``pclk`` edge
+  after ``rst_n`` falls and rises two edges after ``rst_n`` rises. The
+  state, request, ready and read data flops read only the second stage, so
+  they all see the core reset change at the same edge whenever ``rst_n``
+  falls. An access in its request state then ends with ``apb_pslverr`` and
+  its request is dropped. The error flag alone also reads the first stage,
+  so an acknowledge that reaches the APB side after ``rst_n`` has fallen
+  still ends its access with ``apb_pslverr``. The request is high only in
+  the request state, so it never stays high after an access has ended.
 - After a core reset the core acts only on a request that it has seen
   rise, so a request held across the reset is neither done late nor done
   twice.
@@ -719,14 +737,22 @@ die is about 263 x 197 um. The notch is then 0.35 x 263 = 92 um wide and
 and 118 um of east edge below it.
 
 The utilization of 46% is low on purpose, for the crossbar's wiring. The
-floorplan script derives the outline from the synthesized netlist's cell
-area with the same rule. The three-lane netlist of run r5 (69,871 cells,
+outline was derived from the synthesized netlist's cell area with the same
+rule and then frozen. The three-lane netlist of run r5 (69,871 cells,
 10,975 flops) has 10,071 um2 of cells with scan flops, so the notched core
 needs (10,071 + 157 + 13,494) / 0.46 = 51,569 um2. On the placement grid the
-die is 289.17 x 216.81 um with a 101.20 x 86.67 um notch, the notched core
+die is 289.17 x 216.81 um with a 101.196 x 86.67 um notch, the notched core
 is 51,757 um2, and the starting utilization is 45.8%. That leaves 188 um of
 north edge west of the notch and 130 um of east edge below it. The bank
 channels come out at 12.4 um instead of 9 um, because the row has 188 um.
+
+These numbers are fixed in ``flow/outline.tcl``. The floorplan script places
+that outline whatever a later netlist's cell area, fits the bank channels
+into it and reports the starting utilization that the netlist reaches. The
+layout check compares the die polygon and the core with the fixed numbers,
+and every signal pin's layer and rectangle with the released LEF
+(``views/hortator.lef``), and ``make outline-test`` shows it failing on a
+pin moved by one slot and on a die without its notch.
 
 Layout
 ~~~~~~
