@@ -14,7 +14,7 @@ export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR ECO_NEW_CELLS
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: reports path-classes hold-cells clock-tree power-classes synth floorplan gpl place cts route eco final views views-record view-hashes view-hashes-test gds-dates-test step-hashes picture ci signoff signoff-run own-checks bench early check-gpl check-final outline-test single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x reference-model clean FORCE
+.PHONY: reports path-classes hold-cells clock-tree power-classes synth floorplan gpl place cts route eco final views views-record view-hashes view-hashes-test gds-dates-test step-hashes picture ci signoff signoff-run own-checks bench early check-gpl check-final outline-test single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x apb-split reference-model clean FORCE
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -229,6 +229,12 @@ early: $(BUILD_DIR)/3_gpl.odb
 lanes:
 	bash tests/lanes/run.sh 3 lanes3
 	bash tests/lanes/run.sh 4 workload
+	bash tests/lanes/run.sh 4 router_stall
+
+# A core reset that splits the APB slave's flops at a pclk edge cannot be
+# made in a zero-delay simulation, so this bench forces the split.
+apb-split:
+	bash tests/apb_split/run.sh
 
 reset-x:
 	bash tests/reset_x/run.sh
@@ -237,7 +243,7 @@ reference-model:
 	python3 tests/run_reference_model_tests.py
 
 # CI stops the flow at global placement.
-ci: bench gpl early check-gpl outline-test single-cycle single-cycle-test lanes reset-x reference-model view-hashes-test gds-dates-test
+ci: bench gpl early check-gpl outline-test single-cycle single-cycle-test lanes reset-x apb-split reference-model view-hashes-test gds-dates-test
 
 # FULL SIGN-OFF
 # Every stage to the final database, then the views (which the sign-off's
@@ -245,7 +251,7 @@ ci: bench gpl early check-gpl outline-test single-cycle single-cycle-test lanes 
 # figures recorded in runs/signoff.csv, the project's own checks, the
 # picture and the record's reports. Each of those runs even when another
 # fails, and make names the ones that failed.
-OWN_CHECKS := check-final single-cycle-final scan-shift reset-x lanes reference-model view-hashes
+OWN_CHECKS := check-final single-cycle-final scan-shift reset-x apb-split lanes reference-model view-hashes
 
 # The sign-off's rebuilt check reads the views just built.
 signoff-run: final $(VIEWS)

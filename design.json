@@ -48,7 +48,8 @@
       "+test=partial",
       "+test=gating",
       "+test=registers",
-      "+test=lanes3"
+      "+test=lanes3",
+      "+test=reset_pulse"
     ]
   },
   "spec": "doc/specification.rst",

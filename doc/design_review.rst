@@ -189,3 +189,57 @@ fixed, and the third is settled in the specification.
      - ``+test=apb_core_reset`` (a gate table write cut by a core reset,
        then rewritten) and ``+test=apb_reset`` (the same with the APB
        reset)
+
+Faults found at the ports
+-------------------------
+
+Three faults of the RTL were later shown at the ports with failing cases.
+Each is fixed in the design, and each test fails on the RTL before the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 28 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - 14
+     - ``rst_n`` falls 100 ps after edge k and rises 120 ps later, before
+       edge k+1, with the fill stream open. Gated with ``rst_n`` alone,
+       ``fill_tready`` is still high at edge k+1 from its flop, and a beat
+       is taken while the core's synchroniser holds the core in reset. The
+       other four handshake outputs do the same
+     - High
+     - Fixed in the design. Each of the five outputs is gated by its own
+       copy of the core reset synchroniser's second stage, which clears as
+       ``rst_n`` falls and rises with the core's release
+     - ``+test=reset_pulse`` (a pulse between two edges at a command, a
+       fill beat, an activation beat, a result beat and a response, and one
+       across an edge)
+   * - 15
+     - At four lanes, router pass P is followed at once by router pass Q,
+       and the result sink stops after P's third beat. Q finishes its
+       lookup while P's last beat waits, and P answers with Q's experts
+       and gates. A router pass that ends on an early ``fill_tlast`` does
+       the same
+     - High
+     - Fixed in the design. Each lookup's experts and gates wait in a
+       queue of two until their own router pass completes
+     - ``+test=router_stall`` at four lanes (``make lanes``), both cases
+   * - 16
+     - ``rst_n`` falls near a ``pclk`` edge while an APB write waits for its
+       acknowledge. The asynchronously cleared synchroniser output reaches
+       the state and request flops through different paths, the state
+       takes the refusal while the request stays high, and the request is
+       still high in the idle state. The core, reset meanwhile, never acts
+       on it, and the next access hangs
+     - High
+     - Fixed in the design. The APB slave's flops read the core reset only
+       through a stage that changes at ``pclk`` edges, the error flag alone
+       reads the first stage, and the request is high only in the request
+       state
+     - ``tests/apb_split`` (``make apb-split``), which forces the split
+       state after such an edge, since a zero-delay simulation cannot make
+       it, and checks that the next accesses complete

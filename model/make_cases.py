@@ -196,6 +196,29 @@ def keep_entries_clear(run, low, high):
             raise ValueError("run %s looks up gate entry %d, which its APB test writes" % (run.name, index))
 
 
+def placed_rows(top_row, top_source, second_row, second_source, others):
+    """Router row map that puts two seed rows at chosen rows and cycles the others over the rest."""
+    row_map = 0
+    spare = 0
+    for row in range(model.ROUTER_ROWS):
+        if row == top_row:
+            source = top_source
+        elif row == second_row:
+            source = second_source
+        else:
+            source = others[spare % len(others)]
+            spare += 1
+        row_map |= source << (4 * row)
+    return row_map
+
+
+def expect_experts(run, result, top, second):
+    _, got_top, got_second = score_gap(result)
+    if (got_top, got_second) != (top, second):
+        raise ValueError("run %s: router pass picks rows %d and %d, not %d and %d"
+                         % (run.name, got_top, got_second, top, second))
+
+
 # RUNS
 
 def workload():
@@ -394,7 +417,68 @@ def registers():
     return run
 
 
-RUNS = [workload, stalls, core_reset, apb_reset, apb_core_reset, tlast, partial, gating, registers, lanes3]
+def reset_pulse():
+    run = Run("reset_pulse", gate_seed=0x6A7E000B)
+    run.add(Pass(model.KIND_UP, rows=4, load=True, fill_seed=0x5E000001, act_seed=0xAC5E0001, control=11))
+    run.add(Pass(model.KIND_UP, rows=12, fill_seed=0x5E000002, dropped=True, note="pulse in fill"))
+    run.core_reset()
+    run.add(Pass(model.KIND_UP, rows=4, fill_seed=0x5E000003, note="kept vector"))
+    run.add(Pass(model.KIND_UP, rows=20, fill_seed=0x5E000004, dropped=True, note="pulse at a command"))
+    run.core_reset()
+    run.add(Pass(model.KIND_UP, rows=4, fill_seed=0x5E000005, note="command held across the pulse"))
+    run.add(Pass(model.KIND_UP, rows=16, fill_seed=0x5E000006, dropped=True, note="pulse at a result beat"))
+    run.core_reset()
+    run.add(Pass(model.KIND_UP, rows=3, fill_seed=0x5E000007))
+    run.add(Pass(model.KIND_UP, rows=2, fill_seed=0x5E000008, dropped=True, note="pulse at the response"))
+    run.core_reset()
+    run.add(Pass(model.KIND_UP, rows=5, fill_seed=0x5E000009))
+    run.add(Pass(model.KIND_UP, rows=4, load=True, fill_seed=0x5E00000A, act_seed=0xAC5E0002,
+                 dropped=True, cuts_load=True, note="pulse in an activation load"))
+    run.core_reset()
+    run.add(Pass(model.KIND_UP, rows=4, load=True, fill_seed=0x5E00000B, act_seed=0xAC5E0003))
+    run.add(Pass(model.KIND_UP, rows=12, fill_seed=0x5E00000C, dropped=True, note="pulse across one edge"))
+    run.core_reset()
+    run.add(Pass(model.KIND_UP, rows=4, fill_seed=0x5E00000D))
+    router = Pass(model.KIND_ROUTER, fill_seed=0x5E00000E)
+    difference, _, _ = score_gap(run.trial(router))
+    router.control = shift_for_index(difference)
+    run.add(router)
+    run.add(Pass(model.KIND_DOWN, rows=4, fill_seed=0x5E00000F))
+    return run
+
+
+# The seeds were searched for so that two seed rows of the first router pass
+# score a few units apart, which keeps its gate index below 127 at CONTROL 0,
+# and every seed row that the second router pass uses scores millions above.
+def router_stall():
+    run = Run("router_stall", gate_seed=0x6A7E000C, full_table=True)
+    first = run.add(Pass(model.KIND_ROUTER, load=True, fill_seed=0x0E000737, act_seed=0xAC0E0001,
+                         row_map=placed_rows(7, 8, 11, 11, [6, 7, 14, 4]), control=0,
+                         note="experts 7 and 11"))
+    behind = Pass(model.KIND_ROUTER, fill_seed=0x0E000B9C, row_map=placed_rows(12, 11, 4, 9, [12, 0, 10, 6]),
+                  note="experts 12 and 4, queued behind")
+    second = run.add(behind)
+    expect_experts(run, first, 7, 11)
+    expect_experts(run, second, 12, 4)
+    if min(second.rows) - max(first.rows) < 1 << 20:
+        raise ValueError("run router_stall: the second router pass does not score far above the first")
+    if first.gate_index == second.gate_index:
+        raise ValueError("run router_stall: both router passes look up gate entry %d" % first.gate_index)
+    run.add(Pass(model.KIND_DOWN, rows=4, fill_seed=0x0E00D001, note="gates of the pass behind"))
+
+    early = run.add(Pass(model.KIND_ROUTER, fill_seed=0x0E0021D4, row_map=placed_rows(2, 12, 5, 8, [5, 3, 15, 0]),
+                         fill_beats=9 * model.BEATS_PER_ROW + 6, note="early fill_tlast, experts 2 and 5"))
+    second = run.add(Pass(model.KIND_ROUTER, fill_seed=behind.fill_seed, row_map=behind.row_map,
+                          note="experts 12 and 4, queued behind"))
+    expect_experts(run, early, 2, 5)
+    if early.gate_index == second.gate_index:
+        raise ValueError("run router_stall: both router passes look up gate entry %d" % early.gate_index)
+    run.add(Pass(model.KIND_DOWN, rows=3, fill_seed=0x0E00D002, note="gates of the pass behind"))
+    return run
+
+
+RUNS = [workload, stalls, core_reset, apb_reset, apb_core_reset, tlast, partial, gating, registers, lanes3,
+        reset_pulse, router_stall]
 
 
 def main():

@@ -1009,6 +1009,69 @@ module hortator_tb;
     end
   endtask
 
+  // RESET PULSES
+  // A pulse is aimed at an edge after which a handshake output is high with
+  // its partner, so that the transfer would complete at the next edge. The
+  // port process checks the five outputs at every edge until the release.
+
+  localparam int AIM_COMMAND = 0;
+  localparam int AIM_FILL = 1;
+  localparam int AIM_ACTIVATION = 2;
+  localparam int AIM_RESULT = 3;
+  localparam int AIM_RESPONSE = 4;
+  localparam int AIM_EDGES = 5000;
+
+  function automatic string aim_name(input int aim);
+    case (aim)
+      AIM_COMMAND: return "command";
+      AIM_FILL: return "fill beat";
+      AIM_ACTIVATION: return "activation beat";
+      AIM_RESULT: return "result beat";
+      default: return "response";
+    endcase
+  endfunction
+
+  function automatic bit transfer_offered(input int aim);
+    case (aim)
+      AIM_COMMAND: return cmd_valid && cmd_ready;
+      AIM_FILL: return fill_tvalid && fill_tready;
+      AIM_ACTIVATION: return act_tvalid && act_tready;
+      AIM_RESULT: return res_tvalid && res_tready;
+      default: return rsp_valid && rsp_ready;
+    endcase
+  endfunction
+
+  // Falls fall_ns after a clk edge and rises width_ns later. The pass given
+  // is issued in the pulse, so that its command and first fill beat wait at
+  // the ports for the release.
+  task automatic aimed_reset(input int aim, input int next_pass, input real fall_ns, input real width_ns);
+    bit offered;
+    offered = 1'b0;
+    for (int edge_index = 0; edge_index < AIM_EDGES && !offered; edge_index++) begin
+      @(posedge clk);
+      #0.1;
+      offered = transfer_offered(aim);
+    end
+    if (!offered) begin
+      fail($sformatf("no %s offered in %0d cycles, so no reset pulse was aimed at one", aim_name(aim), AIM_EDGES));
+      return;
+    end
+    $display("reset_pulse: %s offered after the edge at %0.3f ns (cmd_ready %0b fill_tready %0b act_tready %0b res_tvalid %0b rsp_valid %0b), pulse of %0.0f ps from %0.0f ps after it",
+             aim_name(aim), $realtime - 0.1, cmd_ready, fill_tready, act_tready, res_tvalid, rsp_valid,
+             width_ns * 1000.0, fall_ns * 1000.0);
+    #(fall_ns - 0.1);
+    rst_n = 1'b0;
+    shadow_core_reset();
+    if (next_pass >= 0) begin
+      if (field(next_pass, FIELD_CONTROL) != NO_CONTROL) begin
+        fail("a pass issued during a core reset cannot write CONTROL");
+      end
+      issue(next_pass);
+    end
+    #(width_ns);
+    rst_n = 1'b1;
+  endtask
+
   // START AND END
 
   // Outputs are judged once both domains have seen clock edges in reset,
@@ -1169,6 +1232,54 @@ module hortator_tb;
     end
     core_reset(6, 11);
     rsp_hold = 1'b0;
+  endtask
+
+  // Covers: A core reset pulse between two clk edges completes a transfer
+  task automatic run_reset_pulse();
+    program_gates();
+    issue(0);
+    wait_idle();
+    apb_check(ADDR_CONTROL);
+
+    issue(1);
+    wait_fill_beats(1, 40);
+    aimed_reset(AIM_FILL, 2, 0.1, 0.12);
+    repeat (8) @(posedge pclk);
+    apb_check(ADDR_CONTROL);
+    apb_check(ADDR_STATUS);
+    wait_idle();
+
+    // The command goes out at the edge after the issue, so the issue is
+    // made between edges for the pulse to follow that edge.
+    issue(3);
+    wait_fill_beats(3, 30);
+    #0.3;
+    issue(4);
+    aimed_reset(AIM_COMMAND, -1, 0.1, 0.12);
+    wait_idle();
+
+    issue(5);
+    aimed_reset(AIM_RESULT, 6, 0.1, 0.12);
+    wait_idle();
+
+    issue(7);
+    aimed_reset(AIM_RESPONSE, 8, 0.1, 0.12);
+    wait_idle();
+
+    issue(9);
+    while (act_taken[9] < 10) begin
+      @(posedge clk);
+    end
+    aimed_reset(AIM_ACTIVATION, 10, 0.1, 0.12);
+    wait_idle();
+
+    // across one edge, falling 89 ps before it
+    issue(11);
+    wait_fill_beats(11, 30);
+    aimed_reset(AIM_FILL, 12, 0.8, 0.2);
+    wait_idle();
+
+    issue_through(pass_count - 1);
   endtask
 
   task automatic run_apb_reset();
@@ -1554,6 +1665,31 @@ module hortator_tb;
     apb_check(ADDR_STATUS);
   endtask
 
+  // Covers: A router pass answers with the experts and gates of the router
+  // pass behind it. Each router pass has a second one queued behind it, and
+  // the sink stops for 1,000 cycles after the first one's third beat.
+  task automatic run_router_stall();
+    longint hold_start;
+    program_gates();
+    for (int first = 0; first + 2 < pass_count; first += 3) begin
+      res_hold_pass = first;
+      res_hold_beats = 3;
+      issue_through(first + 1);
+      while (results_seen[first] < 3) begin
+        @(posedge clk);
+      end
+      hold_start = cycle;
+      repeat (1000) @(posedge clk);
+      $display("router_stall: pass %0d fill %s when the sink reopened", first + 1,
+               fill_done[first + 1] ? $sformatf("ended %0d cycles into the stop", fill_end_cycle[first + 1] - hold_start)
+                                    : "still open");
+      res_hold_pass = -1;
+      issue(first + 2);
+      wait_idle();
+    end
+    apb_check(ADDR_STATUS);
+  endtask
+
   task automatic run_gating();
     program_gates();
     issue_through(pass_count - 1);
@@ -1737,7 +1873,7 @@ module hortator_tb;
     $display("run %s: %0d passes, LANES %0d", test_name, pass_count, LANES);
     start_up();
     if (!(test_name inside {"workload", "stalls", "core_reset", "apb_reset", "apb_core_reset", "tlast",
-                            "partial", "gating", "registers", "lanes3"})) begin
+                            "partial", "gating", "registers", "lanes3", "reset_pulse", "router_stall"})) begin
       abort_run($sformatf("unknown test %s", test_name));
     end
     run_started = 1'b1;
@@ -1821,6 +1957,22 @@ module hortator_tb;
     wait (run_started);
     if (test_name == "lanes3") begin
       run_lanes3();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "reset_pulse") begin
+      run_reset_pulse();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "router_stall") begin
+      run_router_stall();
       finish_run();
     end
   end
