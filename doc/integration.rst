@@ -161,13 +161,20 @@ Release 1.2 run:
 Clocks and resets
 -----------------
 
-``clk`` runs at 889 ps and ``pclk`` at 10 ns, and the two are asynchronous:
-every path between them is bounded by a maximum delay of one ``clk``
-period and ends on a synchroniser, and none is checked for hold. In scan
-shift both run at 100 MHz with ``scan_en`` high; ``scan_en`` is static and
-must be low in functional operation. The block generates no clocks, and its
-clock gates are internal. The SRAMs are clocked ahead of the registers that
-drive them (Hortator-MOE specification, section Clock tree).
+``clk`` runs at 889 ps and ``pclk`` at 10 ns, and the two are
+asynchronous. Only the APB handshake crosses between them, and the ratio
+that it needs is given in the Hortator-MOE interface, section APB
+registers. The request and the acknowledge end on synchronisers. Every
+other crossing path carries data that the handshake qualifies: from the
+held request fields (address, write data and direction) to the core's read
+data register, the gate table entries, ``gate_shift`` and ``STATUS``, and
+from the core's read data to ``apb_prdata``. Every crossing path is bounded
+by a maximum delay of one ``clk`` period with clock latency ignored, and
+none is checked for hold. In scan shift both run at 100 MHz with
+``scan_en`` high; ``scan_en`` is static and must be low in functional
+operation. The block generates no clocks, and its clock gates are internal.
+The SRAMs are clocked ahead of the registers that drive them (Hortator-MOE
+specification, section Clock tree).
 
 Clock arrival at the registers' active edges on run r18's final database
 (func mode, the hand-off session of each corner; SRAMs and clock gates left
@@ -213,13 +220,19 @@ outside these spreads.
 
 ``rst_n`` resets the core and ``presetn`` the APB slave. They are
 independent, and either may be asserted alone. Both are asserted
-asynchronously and released after two edges of their own clock.
+asynchronously and released after two edges of their own clock. Both are
+unclocked inputs, bounded by maximum delays with clock latency ignored and
+not checked for hold. ``rst_n`` is bounded to one ``clk`` period at the
+``clk`` registers and to one ``pclk`` period at the APB slave's registers,
+and ``presetn`` to one ``pclk`` period.
 
 - While the core is in reset, ``cmd_ready``, ``fill_tready``,
   ``act_tready``, ``res_tvalid`` and ``rsp_valid`` are low, and while the
-  APB slave is in reset, ``apb_pready`` is low. These outputs are forced
-  low through a path from the reset port bounded to one ``clk`` period less
-  their output budget.
+  APB slave is in reset, ``apb_pready`` and ``apb_pslverr`` are low. The
+  five core outputs are forced low through paths from ``rst_n`` bounded to
+  one ``clk`` period less their output budget. ``apb_pready`` and
+  ``apb_pslverr`` are forced low through paths from ``presetn`` bounded to
+  one ``pclk`` period less their 4.5 ns budget (5.5 ns).
 - After a core reset the fill and activation sources must start a new
   packet.
 - An APB access that meets a core reset ends with ``apb_pslverr``. A write

@@ -272,10 +272,11 @@ APB registers
 -------------
 
 APB3 transfers take at least two wait states, because every register lives in
-the core domain and each access crosses to ``clk`` and back. The crossing
-needs ``clk`` to run at least twice as fast as ``pclk``, which the specified
-889 ps and 10 ns meet by far. ``paddr[1:0]``
-is ignored. Reads of undefined bits return zero.
+the core domain and each access crosses to ``clk`` and back. The handshake
+needs a ``pclk`` period longer than six ``clk`` periods (Hortator-MOE
+specification, section Clocks, resets and modes), and the specified 10 ns
+is 11.25 periods of the specified 889 ps. ``paddr[1:0]`` is ignored. Reads
+of undefined bits return zero.
 
 .. list-table::
    :header-rows: 1

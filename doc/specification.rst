@@ -602,6 +602,42 @@ and the gate table keeps its contents through a core reset.
 The outcomes at the ports, including when a write cut by a reset may have
 taken effect, are given in the Hortator-MOE interface, section Resets.
 
+Clock ratio
+~~~~~~~~~~~
+
+Each side of the handshake waits for the other's level, so the ratio of the
+clocks is bounded by an access that a reset cuts, and an APB reset gives
+the tightest bound. We write t for the ``clk`` period and T for the
+``pclk`` period, d_req for the delay from the slave's request flop to the
+core's ``sync_cell`` and d_ack for the delay from the core's acknowledge
+register to the slave's ``sync_cell``, and we allow one cycle of
+metastability in every synchroniser.
+
+- The core's ``sync_cell`` takes a change of the request at the first
+  ``clk`` edge after it arrives, or at the second if the first finds it
+  metastable, and the acknowledge register follows two edges later. The
+  acknowledge thus reaches the slave's ``sync_cell`` at most
+  4t + d_req + d_ack after the request changed.
+- In the worst case the request rises at ``pclk`` edge P0 and ``presetn``
+  falls just after it. The slave drops the request at P1, or at P2 if the
+  reset falls too close to P1 to be seen there. The reset synchroniser
+  holds the slave until the second edge after ``presetn`` rises, or one
+  edge later if it is metastable, so the next request rises at P3 at the
+  earliest, and only if the acknowledge sampled at P1 is low.
+- The next access then ends on an acknowledge sampled at P2 or later. If
+  the cut access's acknowledge arrives in or after the sampling window of
+  P1, the sample at P1 can miss it while a later sample sees it, and the
+  next access ends with the cut access's acknowledge and read data. If it
+  arrives before that window, the sample at P1 sees it, and the slave waits
+  for it to fall before it raises the next request.
+
+The handshake therefore needs T > 4t + d_req + d_ack. The SDC bounds d_req
+and d_ack, setup included, to one ``clk`` period each, so a ``pclk`` period
+longer than six ``clk`` periods (5.33 ns at 889 ps) always suffices, and
+10 ns leaves 4.67 ns for clock skew. A core reset needs less, because the
+slave then raises its next request at the fifth ``pclk`` edge after the cut
+request rose at the earliest, on the acknowledge sampled at the third.
+
 Clock gates
 -----------
 
