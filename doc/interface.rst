@@ -87,7 +87,9 @@ A command is accepted when ``cmd_valid`` and ``cmd_ready`` are both high.
 The block holds at most two commands that have not finished issuing and at
 most eight responses that have not been sent. ``cmd_ready`` is low while both
 command entries are taken, while eight responses wait (``rsp_ready`` held
-low), or while the core is in reset.
+low), or while the core is in reset. After eight responses have waited, the
+next command can be taken at the second ``clk`` edge after the one at which
+a response is taken.
 
 .. list-table:: ``cmd_data``
    :header-rows: 1
@@ -135,7 +137,10 @@ Responses
 
 Each command gives one response, in command order. A pass's response is sent
 after its last result beat has been accepted on the result stream and its
-fill (and activation load, if any) has ended.
+fill (and activation load, if any) has ended. When no earlier response waits
+and the pass's fill and load have ended, the response can be taken at the
+second ``clk`` edge after the one at which the pass's last result beat is
+taken.
 
 .. list-table:: ``rsp_data``
    :header-rows: 1
@@ -169,7 +174,7 @@ fill (and activation load, if any) has ended.
      - ``second_gate``
      - Router pass only: g2, UQ1.8
 
-For up and merged-down passes, bits 31:6 are zero.
+For up and merged-down passes and rejected commands, bits 31:6 are zero.
 
 Fill stream
 -----------
@@ -209,7 +214,9 @@ after the one that ended the pass.
 
 ``fill_tready`` is high only while a commanded pass still needs beats and the
 block has room for them. The block may take a pass's beats while the pass
-before it still computes.
+before it still computes. A pass's first fill beat is taken no earlier than
+the second ``clk`` edge after the one at which its command is accepted, and
+at that edge when no earlier pass holds the fill stream.
 
 Activation stream
 -----------------
@@ -298,7 +305,8 @@ of undefined bits return zero.
      - ``STATUS``
      - RW1C
      - [0] ``FILL_ERROR``, [1] ``ACT_ERROR``, [2] ``REJECTED``, all sticky,
-       reset 0, cleared by writing 1
+       reset 0, cleared by writing 1. A bit is set no later than the ``clk``
+       edge at which ``rsp_valid`` rises with the response that reports it
    * - 0x400 + 4i
      - ``GATE[i]``, i = 0 to 127
      - RW
@@ -346,6 +354,8 @@ Resets
 The core reset (``rst_n``) and the APB reset (``presetn``) are independent.
 
 Core reset alone
+   - ``rst_n`` may be low for any time, also for less than a ``clk`` period
+     with no ``clk`` edge inside it, with the same outcome as a longer reset.
    - While ``rst_n`` is low and until its synchroniser releases the core,
      ``cmd_ready``, ``fill_tready``, ``act_tready``, ``res_tvalid`` and
      ``rsp_valid`` are low. They are forced low by the asynchronously
@@ -361,24 +371,27 @@ Core reset alone
      packet. A stream that goes on with an interrupted packet is taken as
      the start of the next pass and gives a length error when its
      ``tlast`` arrives.
-   - An APB access that meets a core reset ends with ``apb_pslverr`` high.
-     The core's reset state reaches the APB side through a reset synchroniser
-     clocked by ``pclk`` that ``rst_n`` clears asynchronously, so a reset
-     pulse of any width ends the pending access. An access that starts while
-     that synchroniser is asserted ends with ``apb_pslverr`` and no effect. A
-     write already in flight when the core reset begins may have taken effect
-     although it ends with ``apb_pslverr``, so software must repeat that
-     write. After the core reset ends, the core acts only on a request that
-     it has seen rise, so an access is never done late or twice.
-   - The first command after the reset can be accepted in the first cycle in
-     which ``cmd_ready`` is high.
+   - An APB access whose ``apb_pready`` has not risen when ``rst_n`` falls
+     ends with ``apb_pslverr`` high. One whose ``apb_pready`` is already high
+     ends normally, because the core did it before the reset. A write that
+     ends with ``apb_pslverr`` in this way may still have taken effect, so
+     software must repeat it.
+   - An access whose setup phase begins after ``rst_n`` falls and ends at or
+     before the third ``pclk`` edge after ``rst_n`` rises may end with
+     ``apb_pslverr`` and no effect. A later access is done normally.
+   - ``cmd_ready`` rises no later than the fourth ``clk`` edge after
+     ``rst_n`` rises, and the first command can be accepted at the first
+     edge at which it is high.
 
 APB reset alone
+   - ``presetn`` may be low for any time, with the clocks within the ratio
+     given in section APB registers.
    - While ``presetn`` is low, ``apb_pready`` is low (forced low by the
      asynchronously asserted reset) and ``apb_pslverr`` is low.
    - An access in flight is ended by the reset. A write in flight may or may
-     not have taken effect, so software must repeat it. The core domain is
-     not reset and goes on with its passes.
+     not have taken effect, so software must repeat it. A cut write that
+     takes effect does so before the first access after the reset is done.
+     The core domain is not reset and goes on with its passes.
    - The first access after the reset ends normally. The APB side waits for
      the core to drop the acknowledge of any access cut by the reset before
      it raises a new request.
