@@ -415,8 +415,8 @@ the pins.
        its first fill beat can be taken in cycle t+2. ``cmd_ready`` counts
        the command in the register as held and as owed a response, so the
        register always empties in the next cycle. After eight responses
-       have waited, ``cmd_ready`` rises two cycles after a response is
-       taken
+       have waited, the next command can be taken at the second ``clk``
+       edge after the one at which a response is taken
    * - Response
      - Output register, one entry
      - ``rsp_valid`` rises in the cycle after the response is complete.
