@@ -14,6 +14,9 @@ Outline, orientation and keep-outs
 The outline is a 4:3 rectangle less its northeast corner, where the NPU
 floorplan puts the NoC router. It was fixed at RTL freeze (Hortator-MOE
 specification, section RTL freeze), and the LEF view carries it exactly.
+Every build places it from fixed numbers, and the layout check compares
+the die, the notch and every signal pin with them and with the released
+LEF.
 
 .. list-table::
    :header-rows: 1

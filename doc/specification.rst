@@ -1137,9 +1137,14 @@ RTL freeze
 The RTL is frozen at commit 3528e8d, the RTL of runs r5 to r7. From there
 coverage is checked on every landing, with the merge saturation branches
 excluded for the reason given under Passes, and an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. Commit 2f5279b changed
+the RTL for the three faults at the ports in the Hortator-MOE design
+review (section Faults found at the ports), each with a test that fails
+before it.
 
 The outline is the one measured at the first placement (run r5), a die of
-289.17 x 216.81 um less a notch of 101.20 x 86.67 um, with a notched core of
-51,757 um2. The locked limits carry it as a goal: a die area of at most
-62,700 um2, the 289.17 x 216.81 um rectangle around the notched die.
+289.17 x 216.81 um less a notch of 101.196 x 86.67 um, with a notched core
+of 51,757 um2. ``flow/outline.tcl`` fixes it for every build (section
+Floorplan), and the locked limits carry it as a goal: a die area between
+62,690 and 62,700 um2, the 289.17 x 216.81 um rectangle around the notched
+die.
