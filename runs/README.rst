@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 to r11 and r13 to r20, the final database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11 and r13 to r20, the final database; for run r21, the tree stage; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -259,8 +259,21 @@ without taps or macros.
      - 0; the ECO made threshold swaps only
      - 11,668.2 (sign-off)
      - `r20_clock_gates.rst`_
+   * - r21
+     - a43db49; RTL repairs at the ports on the frozen outline
+       (development run from a clean clone, stopped by the session's end
+       in the global-route repair)
+     - tree stage (flow's report)
+     - -34.0
+     - -227
+     - -1.5 (FF)
+     - 0
+     - not run
+     - 11,566 (tree)
+     - `r21_port_faults.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst
+.. _r21_port_faults.rst: r21_port_faults.rst
 .. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst
 .. _r5_placement.rst: r5_placement.rst
 .. _r6_clock_tree.rst: r6_clock_tree.rst

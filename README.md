@@ -20,8 +20,17 @@ own check passed, and it meets the block's integration margin (setup
 byte, as that of runs r17a and r17b (commit `5a7c464`, the same stage
 inputs) and of run r18b, a second clean-clone build of commit `115df3f`.
 Release 1.1 (run r16) and Release 1.0 (run r14) are kept below as history.
-Release 1.3, which recovers power and area, is in progress (section
-Release 1.3); its development runs r19 and r20 are not signed off.
+Release 1.2's RTL has three faults at the ports that the RTL on main
+repairs (commits `2f5279b` and `44a9f78`; Hortator-MOE design review,
+section Faults found at the ports): a core reset pulse between two `clk`
+edges lets a transfer complete while the core is in reset, a router pass
+at four lanes can answer with the next router pass's experts, and a core
+reset at a `pclk` edge can hang the APB bus. That RTL, on the outline
+that the flow now holds fixed, has not been laid out to a final database
+yet (run r21 stopped in its global-route repair, `runs/r21_port_faults.rst`),
+so no layout of it is signed off. Release 1.3, which recovers power and
+area, is in progress (section Release 1.3); its development runs r19 to
+r21 are not signed off.
 
 <img src="runs/r18_layout.png" width="640" alt="Final layout of run r18: the eight weight banks along the north with their hatched channels, the activation and scale stores in the south, standard cells in grey, and the empty notch to the northeast">
 
@@ -71,7 +80,7 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check and the single-cycle path check on the global placement; the single-cycle check's bad-input test; both lane counts, the four-state reset simulation, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `44f4910` (616 s, beside run r18b's global-route repair), and before that on commits `5a7c464` (685 s) and `d7c04d1` (about 605 s); later commits change records only |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `5a3b8fb` (1,336 s, beside run r21's placement and tree stage), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s) |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make final` | The clock tree, routing, the ECO on the routed database, fill and GDS |
 | `make views` | The hand-off views from the final database (integration notes, section Hand-off views) |
@@ -82,6 +91,7 @@ project's sign-off and which the project does not replace or wrap.
 | `make bench` | `signoff run signoff/hortator.toml --only lock,design,bench,mutants,coverage` |
 | `make signoff` | Every stage to GDS, then the views, then side by side the whole sign-off run (figures recorded in `runs/signoff.csv`), the project's own checks, the layout picture and the reports |
 | `make check-final`, `make single-cycle-final`, `make scan-shift` | The layout target check, the single-cycle path check and the scan shift simulation on the final database and netlist |
+| `make lanes`, `make apb-split`, `make reset-x`, `make outline-test` | The bench at both lane counts (with `router_stall` at four lanes), the APB bench that forces a split of the slave's flops at a core reset, the four-state reset simulation, and the layout check's bad-input test of the frozen outline |
 
 `THREADS` (default 8) is pinned, since OpenROAD's results depend on it, and routing uses
 `ROUTE_THREADS` (default 12). `build/` may be a link to a cache folder. A
@@ -113,8 +123,9 @@ Closed (each with its run or commit):
 - Full-size RTL at three lanes, chosen from the first synthesis's cell
   count, with both single-cycle paths in one stage each. RTL freeze is
   declared at commit `3528e8d` (specification, section RTL freeze).
-- The reference model, ten bench runs that all pass on the RTL and on the
-  final netlist, coverage (lines and branches above the bars, with the
+- The reference model, bench runs that all pass on the RTL and on the
+  final netlist (ten in run r18; `reset_pulse` joined them on main, eleven
+  runs), coverage (lines and branches above the bars, with the
   unreachable merge saturation branches excluded) and mutants at their bars
   (29 of 30 and 20 of 20), all in CI but the netlist runs.
 - The synthesis that keeps the RTL's register names (commit `a76eac1`):
@@ -149,7 +160,34 @@ Closed (each with its run or commit):
   words, and the views in `views/` with their hash check (section
   Release 1.2).
 
-Open, and known weaknesses (none is a sign-off miss of Release 1.2):
+- The three faults at the ports repaired in the RTL, each with a test
+  that fails on the RTL before the repair and passes after it:
+  `+test=reset_pulse` in the bench, `+test=router_stall` at four lanes
+  (`make lanes`) and `tests/apb_split` (`make apb-split`); all in CI
+  (design review, section Faults found at the ports).
+- The frozen outline held by the flow: `flow/outline.tcl` fixes the die
+  and the notch, the floorplan places them whatever the cell area, and the
+  layout check compares the die, the notch and all 1,123 signal pins with
+  them and with `views/hortator.lef`; `make outline-test` shows it failing
+  on a pin moved by one slot and on a die without its notch (CI). The
+  locked limits hold the die area between 62,690 and 62,700 um2.
+- The interface and the integration notes corrected where they were false
+  (APB access at a core reset, the clock ratio that the handshake needs,
+  the crossing and reset paths) and complete where outcomes were open
+  (resets of any width, edge counts around resets and at the command,
+  fill and response ports).
+
+Open, and known weaknesses:
+
+- The layout and sign-off of the repaired RTL. Run r21 (commit `a43db49`)
+  stopped in its global-route repair; its synthesis had merged the five
+  port copies of the core reset synchroniser into the core reset's own
+  flop, which commit `44a9f78` prevents. With the copies apart, the
+  placement of commit `44a9f78` misses the bound from `rst_n` to
+  `cmd_ready` by 28.3 ps at SS (the gate stands by `cmd_ready`'s flop, 255
+  ps of wire from its pin; `runs/r21_port_faults.rst`). Until a layout of
+  this RTL signs off, Release 1.2 is the signed-off layout, with the three
+  faults, and `views/` holds its views.
 
 - Release 1.3's aims for power, area and clock latency are not met yet
   (section Release 1.3, runs r19 and r20). Run r20 failed the sign-off's
@@ -208,6 +246,12 @@ tree by level. Two development runs have been made, neither a release:
   ECO's delay cells below the 6 ps hold margin. It ran its ECO with
   `ECO_NEW_CELLS=0`, since the one delay cell that the ECO wanted would
   have cost an hour's route of every net.
+- Run r21 (`runs/r21_port_faults.rst`, commit `a43db49`): run r20's flow
+  with the tree stage's enable repair and 30 ps more hold margin inside
+  `pclk`, on the repaired RTL and the fixed outline. Its tree stage took
+  62.0 minutes (setup -34.0 ps at SS after it, 80,218 cells), and it
+  stopped in the global-route repair, so it gives no power, area or
+  latency figure of a final database.
 
 | Aim | Run r18 | Run r19 | Run r20 | Status |
 |---|---|---|---|---|
