@@ -36,6 +36,62 @@ foreach bterm [$block getBTerms] {
 puts "PLACE port buffers moved onto their pins: $moved"
 step_hash place port_buffers_moved
 
+# RESET GATES AT THE PINS
+# Each handshake output is gated by its own copy of the core reset
+# synchroniser, and the bound from rst_n (one period less the output
+# budget) holds the copy's clear arc, the gate and the wire to the pin. The
+# gate, its copy and the buffers that global placement put after them move
+# next to the port buffer, so that the wire lies on the output flop's path
+# instead, which starts a clock-to-output later than rst_n. In the
+# placement of commit 44a9f78 the gate stood by cmd_ready's flop, 255 ps of
+# wire from the pin, and the bound was missed by 28.3 ps.
+proc net_driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+foreach port {cmd_ready rsp_valid fill_tready act_tready res_tvalid} {
+  set buffer [[lindex [[[$block findBTerm $port] getNet] getITerms] 0] getInst]
+  set gate [net_driver [[$buffer findITerm A] getNet]]
+  set chain {}
+  while { $gate ne "" && [string match BUF* [[$gate getMaster] getName]] } {
+    lappend chain $gate
+    set gate [net_driver [[$gate findITerm A] getNet]]
+  }
+  if { $gate eq "" } {
+    error "PLACE no gate drives the port buffer of $port"
+  }
+  set copy ""
+  foreach iterm [$gate getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set driver [net_driver [$iterm getNet]]
+      set copy_chain {}
+      while { $driver ne "" && [string match BUF* [[$driver getMaster] getName]] } {
+        lappend copy_chain $driver
+        set driver [net_driver [[$driver findITerm A] getNet]]
+      }
+      if { $driver ne "" && [string match u_core_reset.g_copy*second_stage* [$driver getName]] } {
+        set copy $driver
+        set chain [concat $chain $copy_chain]
+      }
+    }
+  }
+  if { $copy eq "" } {
+    error "PLACE no copy of the core reset synchroniser drives [$gate getName], the gate of $port"
+  }
+  set box [$buffer getBBox]
+  set x [$box xMin]
+  foreach cell [concat $chain [list $gate $copy]] {
+    set x [expr { $x - [[$cell getMaster] getWidth] }]
+    $cell setLocation $x [$box yMin]
+  }
+  puts "PLACE $port: [$gate getName], [$copy getName] and [llength $chain] buffers moved beside its port buffer"
+}
+step_hash place reset_gates_moved
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
