@@ -11,8 +11,8 @@ and 30 ps of extra hold margin inside ``pclk``. It was meant to reach the
 views, then take the bench and record commits by a fast-forward (no stage
 input changes) and run ``make signoff``. The tree stage and the
 global-route repair each took about twice as long as in run r20, and the
-session ended during the global-route repair, so the run has no detailed
-route, no ECO, no views and no sign-off.
+session ended during the global-route repair's hold passes, so the run has
+no detailed route, no ECO, no views and no sign-off.
 
 What the run showed
 -------------------
@@ -33,6 +33,8 @@ What the run showed
    CTS repair took 52.0 min, 4384 hold buffers
    CTS cells 80218 (11566.1 um2), taps 6171, macros 10, utilization 48.8% of the notched core (51757.1 um2)
    global route ss: setup WNS -59.3 ps TNS -3023.7 ps, hold WNS -5.3 ps TNS -5.3 ps
+   setup repair, final: WNS -32.705 ps, 12 endpoints   (u_compute.g_lane[0].u_lane.group_sum[16], about 75 minutes)
+   ROUTE hold delay cells with setup room round 1: 1176 cells, worst hold slack over SS and FF -79.6 to -13.6 ps
 
 The frozen outline placed the same die, notch, bank row and pins as
 Release 1.2: the layout check found all 1,123 signal pins where the
@@ -76,6 +78,22 @@ from the north pin. With the raw ``rst_n`` as the gate's input (Release
 (80 to 127 ps at SS) is what the repair added. rsp_valid met the bound at
 +9.9 ps in that placement.
 
+Commit ``a8156aa`` moves each gate, its copy and the buffers after them
+beside the port buffer before the placement's repairs, so that the wire
+lies on the output flop's path, which starts a clock-to-output later. The
+placement of that commit (``make place`` at THREADS = 8, working tree) has
+no setup miss at SS::
+
+   PLACE cells 73240 (10723.4 um2), taps 6171, macros 10, utilization 47.1% of the notched core (51757.1 um2)
+   wns max 0.0
+   worst slack max 6.3
+   rst_n to act_tready +22.6 ps, rst_n to fill_tready +62.6 ps; cmd_ready and rsp_valid outside the twenty worst paths
+
+The global-route setup repair of run r21 itself ended at -32.7 ps at SS
+on a lane's group sum, 38.7 ps short of its 22 ps margin (run r20's ended
+at +6.0 ps), so its detailed route would have started well short of the
+integration margin even without the reset paths.
+
 Before and after
 ----------------
 
@@ -100,9 +118,13 @@ Before and after
      - 62.0 min (repair 52.0), -34.0 ps setup at SS after it
      - not run
    * - Global-route repair
-     - 55.9 min
-     - not finished
+     - 55.9 min, setup +6.0 ps at SS after it
+     - setup repair about 75 min, -32.7 ps at SS after it; not finished
      - not run
+   * - Worst setup after placement, SS, with the gates at the pins
+     - not run
+     - not run
+     - commit ``a8156aa``: +6.3 ps, no miss
 
 Not run or not checked
 ----------------------
@@ -116,9 +138,7 @@ Not run or not checked
 Next
 ----
 
-Each copy and its gate must stand at their output's pin, so that the
-bound from ``rst_n`` holds only the clear arc and the gate, and the wire
-to the pin moves onto the output flop's own path, which has a whole
-period. The flow can place the gates at the pins as it already places the
-port buffers. The layout is then built once from a clean clone and signed
-off.
+A whole ``make signoff`` from a clean clone of the commit with the gates
+at the pins, started early in a session: the tree stage and the
+global-route repair now take about an hour each, and the global-route
+repair left a lane path 32.7 ps short in this run.

@@ -80,7 +80,7 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `5a3b8fb` (1,336 s, beside run r21's placement and tree stage), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s) |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change the placement stage, which CI does not run, and records |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make final` | The clock tree, routing, the ECO on the routed database, fill and GDS |
 | `make views` | The hand-off views from the final database (integration notes, section Hand-off views) |
@@ -150,7 +150,7 @@ Closed (each with its run or commit):
   same for Release 1.1.
 - Hand-off views from the release run, with the hand-off SDC for each mode
   and corner read back without the sign-off's helper.
-- CI: `.ci/run` passed on a clean clone of commit `32aaf83` (943 s, of which global placement 11.8 minutes), of commit `899170d` (741 s) and of commit `44f4910` (616 s), and on commits `5a7c464` and `d7c04d1` (685 and about 605 s); before that in 601 s on a clean clone of commit `374ad90`
+- CI: `.ci/run` passed on clean clones of commits `44a9f78` (1,404 s) and `5a3b8fb` (1,336 s), both beside run r21, of commit `32aaf83` (943 s, of which global placement 11.8 minutes), of commit `899170d` (741 s) and of commit `44f4910` (616 s), and on commits `5a7c464` and `d7c04d1` (685 and about 605 s); before that in 601 s on a clean clone of commit `374ad90`
   with an empty HOME (and in 658 s on commit `66424eb`, beside run r16's
   clock tree and global route).
 
@@ -183,11 +183,14 @@ Open, and known weaknesses:
   stopped in its global-route repair; its synthesis had merged the five
   port copies of the core reset synchroniser into the core reset's own
   flop, which commit `44a9f78` prevents. With the copies apart, the
-  placement of commit `44a9f78` misses the bound from `rst_n` to
-  `cmd_ready` by 28.3 ps at SS (the gate stands by `cmd_ready`'s flop, 255
-  ps of wire from its pin; `runs/r21_port_faults.rst`). Until a layout of
-  this RTL signs off, Release 1.2 is the signed-off layout, with the three
-  faults, and `views/` holds its views.
+  placement of commit `44a9f78` missed the bound from `rst_n` to
+  `cmd_ready` by 28.3 ps at SS (the gate stood by `cmd_ready`'s flop, 255
+  ps of wire from its pin); commit `a8156aa` moves each gate and its copy
+  beside the port buffer, and its placement has no setup miss at SS (worst
+  +6.3 ps; `runs/r21_port_faults.rst`). Run r21's own global-route repair
+  left a lane path at -32.7 ps at SS. Until a layout of this RTL signs
+  off, Release 1.2 is the signed-off layout, with the three faults, and
+  `views/` holds its views.
 
 - Release 1.3's aims for power, area and clock latency are not met yet
   (section Release 1.3, runs r19 and r20). Run r20 failed the sign-off's
