@@ -854,9 +854,14 @@ section Ports. Along the north edge the ports run west to east as APB,
 so that the command and response pins stand nearest the notch, above the
 east wing where their registers sit. In name order (runs r1 to r12) those
 pins stood 90 to 170 um west of their registers. ``rst_n`` forces
-``cmd_ready``, ``rsp_valid`` and ``fill_tready`` low through logic in the
-east wing, so it stands at the east end too: from the middle of the edge
-(run r13a) those paths missed their bound by up to 25 ps after placement.
+``cmd_ready``, ``rsp_valid`` and ``fill_tready`` low, so it stands at the
+east end too: from the middle of the edge (run r13a) those paths missed
+their bound by up to 25 ps after placement. Each handshake output's gate
+and its copy of the core reset synchroniser are moved beside the output's
+port buffer before the placement's repairs, so that the bound from
+``rst_n`` holds only the clear arc, the gate and the port buffer, and the
+wire to the pin lies on the output flop's path. Left by the output's flop,
+the gate missed the bound by 28.3 ps after placement (run r21's record).
 
 .. list-table::
    :header-rows: 1
