@@ -8,6 +8,15 @@ given in the Hortator-MOE interface, and its design in the Hortator-MOE
 specification. Figures name the run that made them; the runs are listed in
 the runs table of the repository (``runs/README.rst``).
 
+The signed-off layout is Release 1.2's. Its RTL predates the repairs of
+three faults at the ports (Hortator-MOE design review, section Faults found
+at the ports): in that layout a ``rst_n`` pulse that ends between two
+``clk`` edges can let a handshake output complete a transfer at the next
+edge, and a ``rst_n`` fall near a ``pclk`` edge can leave the APB bus hung
+until the next reset. The router pass fault needs four lanes and does not
+occur in it. The outcomes at the ports that the Hortator-MOE interface
+gives are those of the repaired RTL.
+
 Outline, orientation and keep-outs
 ----------------------------------
 
