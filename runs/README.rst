@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 to r11 and r13 to r20, the final database; for run r21, the tree stage; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11 and r13 to r20, the final database; for run r21, the tree stage; for run r22, the routed database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -271,9 +271,21 @@ without taps or macros.
      - not run
      - 11,566 (tree)
      - `r21_port_faults.rst`_
+   * - r22
+     - 7ce76c8; the RTL repairs at the ports with the reset gates at the
+       pins (development run from a clean clone, ended in the ECO by the session's end)
+     - detailed route (flow's extraction)
+     - +6.3
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 11,700 (global route)
+     - `r22_port_repairs.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r21_port_faults.rst: r21_port_faults.rst
+.. _r22_port_repairs.rst: r22_port_repairs.rst
 .. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst
 .. _r5_placement.rst: r5_placement.rst
 .. _r6_clock_tree.rst: r6_clock_tree.rst

@@ -26,11 +26,13 @@ section Faults found at the ports): a core reset pulse between two `clk`
 edges lets a transfer complete while the core is in reset, a router pass
 at four lanes can answer with the next router pass's experts, and a core
 reset at a `pclk` edge can hang the APB bus. That RTL, on the outline
-that the flow now holds fixed, has not been laid out to a final database
-yet (run r21 stopped in its global-route repair, `runs/r21_port_faults.rst`),
-so no layout of it is signed off. Release 1.3, which recovers power and
-area, is in progress (section Release 1.3); its development runs r19 to
-r21 are not signed off.
+that the flow now holds fixed, has not been laid out to a signed-off
+database yet: run r22, a clean-clone build of commit `7ce76c8`, met
+setup and hold after its global-route repair (+9.7 ps at SS, +13.7 ps at
+FF) and reached a routed database with no router marker (+6.3 ps setup at SS and +7.1 ps hold at FF in the flow's extraction) and was stopped in its ECO (`runs/r22_port_repairs.rst`), so no layout of it
+is signed off. Release 1.3, which recovers power and area, is in progress
+(section Release 1.3); its development runs r19 to r21 are not signed
+off.
 
 <img src="runs/r18_layout.png" width="640" alt="Final layout of run r18: the eight weight banks along the north with their hatched channels, the activation and scale stores in the south, standard cells in grey, and the empty notch to the northeast">
 
@@ -80,7 +82,7 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change the placement stage, which CI does not run, and records |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `7ce76c8` (1,419 s, beside run r22's tree stage), of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change the placement stage, which CI does not run, and records |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
 | `make cts`, `make route`, `make eco`, `make final` | The clock tree, routing, the ECO on the routed database, fill and GDS |
 | `make views` | The hand-off views from the final database (integration notes, section Hand-off views) |
@@ -150,7 +152,7 @@ Closed (each with its run or commit):
   same for Release 1.1.
 - Hand-off views from the release run, with the hand-off SDC for each mode
   and corner read back without the sign-off's helper.
-- CI: `.ci/run` passed on clean clones of commits `44a9f78` (1,404 s) and `5a3b8fb` (1,336 s), both beside run r21, of commit `32aaf83` (943 s, of which global placement 11.8 minutes), of commit `899170d` (741 s) and of commit `44f4910` (616 s), and on commits `5a7c464` and `d7c04d1` (685 and about 605 s); before that in 601 s on a clean clone of commit `374ad90`
+- CI: `.ci/run` passed on a clean clone of commit `7ce76c8` (1,419 s, beside run r22), on clean clones of commits `44a9f78` (1,404 s) and `5a3b8fb` (1,336 s), both beside run r21, of commit `32aaf83` (943 s, of which global placement 11.8 minutes), of commit `899170d` (741 s) and of commit `44f4910` (616 s), and on commits `5a7c464` and `d7c04d1` (685 and about 605 s); before that in 601 s on a clean clone of commit `374ad90`
   with an empty HOME (and in 658 s on commit `66424eb`, beside run r16's
   clock tree and global route).
 
@@ -188,8 +190,16 @@ Open, and known weaknesses:
   ps of wire from its pin); commit `a8156aa` moves each gate and its copy
   beside the port buffer, and its placement has no setup miss at SS (worst
   +6.3 ps; `runs/r21_port_faults.rst`). Run r21's own global-route repair
-  left a lane path at -32.7 ps at SS. Until a layout of this RTL signs
-  off, Release 1.2 is the signed-off layout, with the three faults, and
+  left a lane path at -32.7 ps at SS. Run r22 (a clean clone of commit
+  `7ce76c8`, `runs/r22_port_repairs.rst`) placed that commit with no setup
+  miss at SS (+6.3 ps), ended its tree stage at -1.5 ps setup at SS and
+  its global-route repair at +9.7 ps setup at SS and +13.7 ps hold at FF,
+  with no overflow, and its detailed route (134.1 minutes, three times run
+  r18's) left no marker, +6.3 ps setup at SS and +7.1 ps hold at FF in
+  the flow's extraction. The ECO, final database, views and the whole
+  `make signoff` of that build remain.
+  Until a layout of this RTL signs off,
+  Release 1.2 is the signed-off layout, with the three faults, and
   `views/` holds its views.
 
 - Release 1.3's aims for power, area and clock latency are not met yet
