@@ -138,9 +138,10 @@ Responses
 Each command gives one response, in command order. A pass's response is sent
 after its last result beat has been accepted on the result stream and its
 fill (and activation load, if any) has ended. When no earlier response waits
-and the pass's fill and load have ended, the response can be taken at the
-second ``clk`` edge after the one at which the pass's last result beat is
-taken.
+and the pass's fill and load ended at least two ``clk`` edges before the edge
+at which its last result beat is taken, the response can be taken at the
+second ``clk`` edge after that one. At four lanes it can come up to four edges
+later while the gate lookup of a router pass accepted after it is in flight.
 
 .. list-table:: ``rsp_data``
    :header-rows: 1
