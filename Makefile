@@ -221,6 +221,11 @@ scan-shift: $(BUILD_DIR)/6_final.odb
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/$(DESIGN).bench
 
+# The sign-off's crossings check on the floorplan's netlist, so that a
+# synchroniser's structure is judged before any layout.
+crossings: $(BUILD_DIR)/2_floorplan.odb
+	signoff run $(SIGNOFF_CONFIG) --only crossings -D stage=2_floorplan --out build/signoff/$(DESIGN).crossings
+
 early: $(BUILD_DIR)/3_gpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_gpl.odb
 
@@ -243,7 +248,7 @@ reference-model:
 	python3 tests/run_reference_model_tests.py
 
 # CI stops the flow at global placement.
-ci: bench gpl early check-gpl outline-test single-cycle single-cycle-test lanes reset-x apb-split reference-model view-hashes-test gds-dates-test
+ci: bench crossings gpl early check-gpl outline-test single-cycle single-cycle-test lanes reset-x apb-split reference-model view-hashes-test gds-dates-test
 
 # FULL SIGN-OFF
 # Every stage to the final database, then the views (which the sign-off's

@@ -193,8 +193,9 @@ fixed, and the third is settled in the specification.
 Faults found at the ports
 -------------------------
 
-Three faults of the RTL were later shown at the ports with failing cases.
-Each is fixed in the design, and each test fails on the RTL before the fix.
+Three faults of the RTL were later shown at the ports with failing cases,
+and a fourth in the fixes of two of them. Each is fixed in the design, and
+each test fails on the RTL before the fix.
 
 .. list-table::
    :header-rows: 1
@@ -237,9 +238,23 @@ Each is fixed in the design, and each test fails on the RTL before the fix.
        on it, and the next access hangs
      - High
      - Fixed in the design. The APB slave's flops read the core reset only
-       through a stage that changes at ``pclk`` edges, the error flag alone
-       reads the first stage, and the request is high only in the request
-       state
+       through a stage that changes at ``pclk`` edges, and the request is
+       high only in the request state
      - ``tests/apb_split`` (``make apb-split``), which forces the split
        state after such an edge, since a zero-delay simulation cannot make
        it, and checks that the next accesses complete
+   * - 17
+     - The fixes of faults 14 and 16 as first made: the core reset
+       synchroniser's one first stage fed the second stages of all six
+       copies, and the first stage of the APB side's ``reset_sample`` fed
+       the error flag as well as its second stage. A first stage can be
+       metastable after ``rst_n`` changes, and each flop that reads it may
+       resolve it its own way
+     - Medium
+     - Fixed in the design. Each copy is a whole synchroniser of its own,
+       and the error flag no longer reads the core reset: an acknowledge
+       that the APB side takes before it samples the core reset ends the
+       access normally (Hortator-MOE interface, section Resets)
+     - The sign-off's crossings check, which failed on both on the final
+       netlist of the first layout of the fixes; CI runs it on the
+       floorplan's netlist (``make crossings``)

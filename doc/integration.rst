@@ -247,10 +247,12 @@ and ``presetn`` to one ``pclk`` period.
   one ``pclk`` period less their 4.5 ns budget (5.5 ns).
 - After a core reset the fill and activation sources must start a new
   packet.
-- An APB access whose ``apb_pready`` has not risen when ``rst_n`` falls
-  ends with ``apb_pslverr``, and one whose ``apb_pready`` is already high
-  ends normally. A write cut by either reset may have taken effect, and
-  software must repeat it.
+- The APB side samples the core reset at the first ``pclk`` edge after
+  ``rst_n`` falls (the second, when ``rst_n`` falls within a flop's setup
+  time of the first). An APB access whose ``apb_pready`` has not risen by
+  that edge ends with ``apb_pslverr``, and one whose ``apb_pready`` is
+  already high or rises at that edge ends normally. A write cut by either
+  reset may have taken effect, and software must repeat it.
 - The gate table is kept through a core reset, while ``CONTROL`` and
   ``STATUS`` are cleared.
 

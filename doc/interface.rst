@@ -372,11 +372,14 @@ Core reset alone
      packet. A stream that goes on with an interrupted packet is taken as
      the start of the next pass and gives a length error when its
      ``tlast`` arrives.
-   - An APB access whose ``apb_pready`` has not risen when ``rst_n`` falls
-     ends with ``apb_pslverr`` high. One whose ``apb_pready`` is already high
-     ends normally, because the core did it before the reset. A write that
-     ends with ``apb_pslverr`` in this way may still have taken effect, so
-     software must repeat it.
+   - The APB side samples the core reset at the first ``pclk`` edge after
+     ``rst_n`` falls (or at the second, when ``rst_n`` falls within a flop's
+     setup time of the first). An APB access whose ``apb_pready`` has not
+     risen by that edge ends with ``apb_pslverr`` high. One whose
+     ``apb_pready`` is already high, or rises at that edge, ends normally,
+     because the core did it before the reset, and a read returns the data
+     that the core read then. A write that ends with ``apb_pslverr`` in this
+     way may still have taken effect, so software must repeat it.
    - An access whose setup phase begins after ``rst_n`` falls and ends at or
      before the third ``pclk`` edge after ``rst_n`` rises may end with
      ``apb_pslverr`` and no effect. A later access is done normally.

@@ -570,11 +570,17 @@ and the gate table keeps its contents through a core reset.
 - ``cmd_ready``, ``fill_tready``, ``act_tready``, ``res_tvalid`` and
   ``rsp_valid`` each come from a flop that the synchronised core reset
   clears, and each is gated at its port by its own copy of the core reset
-  synchroniser's second stage. A copy clears as ``rst_n`` falls and rises
-  with the core's release, so the five outputs are low from the fall of
-  ``rst_n`` until the core is released, also after a pulse that ends
-  between two ``clk`` edges, when the output's own flop still holds 1 at
-  the next edge. Each copy drives one gate and is placed at its pin: a
+  synchroniser, a whole synchroniser (first and second stage) of its own,
+  so that every first stage feeds one second stage and nothing else. A
+  copy clears as ``rst_n`` falls and rises with the core's release, at the
+  same ``clk`` edge or one edge apart, so the five outputs are low from the
+  fall of ``rst_n`` until the core is released, also after a pulse that
+  ends between two ``clk`` edges, when the output's own flop still holds 1
+  at the next edge. A copy that rises an edge before the core's release
+  gates a flop that the core reset still holds at 0, and one that rises an
+  edge after it holds the port low for one more cycle, in which the port's
+  flop cannot yet have risen. Each copy drives one gate and is placed, with
+  its first stage, at its pin: a
   single synchroniser output for all five, placed anywhere on the die,
   missed the 489 ps left after the command port's output budget by 318 ps
   (run r3). ``apb_pready`` is gated by the APB reset synchroniser's output.
@@ -587,10 +593,11 @@ and the gate table keeps its contents through a core reset.
   after ``rst_n`` falls and rises two edges after ``rst_n`` rises. The
   state, request, ready and read data flops read only the second stage, so
   they all see the core reset change at the same edge whenever ``rst_n``
-  falls. An access in its request state then ends with ``apb_pslverr`` and
-  its request is dropped. The error flag alone also reads the first stage,
-  so an acknowledge that reaches the APB side after ``rst_n`` has fallen
-  still ends its access with ``apb_pslverr``. The request is high only in
+  falls, and the first stage feeds the second stage and nothing else. An
+  access in its request state then ends with ``apb_pslverr`` and its
+  request is dropped. An acknowledge taken at the edge at which the second
+  stage falls ends its access normally: the core did the access before its
+  reset and holds its read data through it. The request is high only in
   the request state, so it never stays high after an access has ended.
 - After a core reset the core acts only on a request that it has seen
   rise, so a request held across the reset is neither done late nor done

@@ -82,13 +82,32 @@ foreach port {cmd_ready rsp_valid fill_tready act_tready res_tvalid} {
   if { $copy eq "" } {
     error "PLACE no copy of the core reset synchroniser drives [$gate getName], the gate of $port"
   }
+  # The copy's own first stage, which feeds it alone through the inverter
+  # after its inverting output, goes with it.
+  set first [net_driver [[$copy findITerm D] getNet]]
+  while { $first ne "" && [regexp {^(BUF|INV)} [[$first getMaster] getName]] } {
+    lappend chain $first
+    set first [net_driver [[$first findITerm A] getNet]]
+  }
+  if { $first eq "" || ![string match u_core_reset.g_copy*first_stage* [$first getName]] } {
+    error "PLACE the first stage of [$copy getName], the copy of $port, is not its own"
+  }
+  set ties {}
+  foreach iterm [$first getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      set driver [net_driver [$iterm getNet]]
+      if { $driver ne "" && [string match TIE* [[$driver getMaster] getName]] } {
+        lappend ties $driver
+      }
+    }
+  }
   set box [$buffer getBBox]
   set x [$box xMin]
-  foreach cell [concat $chain [list $gate $copy]] {
+  foreach cell [concat $chain [list $gate $copy $first] $ties] {
     set x [expr { $x - [[$cell getMaster] getWidth] }]
     $cell setLocation $x [$box yMin]
   }
-  puts "PLACE $port: [$gate getName], [$copy getName] and [llength $chain] buffers moved beside its port buffer"
+  puts "PLACE $port: [$gate getName], [$copy getName], [$first getName] and [llength $chain] buffers moved beside its port buffer"
 }
 step_hash place reset_gates_moved
 

@@ -27,17 +27,15 @@ module hortator_apb (
 );
 
   // RESETS
-  // core_seen falls as soon as rst_n falls, so even a short core reset pulse
-  // is seen here. It falls at any time, though, so the state, request, ready
-  // and read data flops read the core reset only through core_ready, which
-  // falls at the first pclk edge after rst_n and rises two edges after rst_n
-  // rises.
+  // Every flop reads the core reset only through core_ready, which changes
+  // only at pclk edges: it falls at the first edge after rst_n falls (the
+  // second, when rst_n falls just before the first), even for a pulse with
+  // no edge inside it, and rises two edges after rst_n rises.
   logic apb_reset_n;
-  logic core_seen;
   logic core_ready;
 
   reset_sync u_apb_reset (.clk(pclk), .async_reset_n(presetn), .sync_reset_n(apb_reset_n));
-  reset_sample u_core_reset (.clk(pclk), .async_reset_n(rst_n), .seen_reset_n(core_seen), .sampled_reset_n(core_ready));
+  reset_sample u_core_reset (.clk(pclk), .async_reset_n(rst_n), .sampled_reset_n(core_ready));
 
   // ACKNOWLEDGE
   logic acknowledge;
@@ -55,9 +53,9 @@ module hortator_apb (
   // A transfer starts in its setup phase. A refused access still waits two
   // cycles, so that every transfer has at least two wait states. A new
   // request is raised only once the acknowledge of the last one has fallen,
-  // and the request is high only in the REQUEST state. An acknowledge that
-  // arrives after rst_n has fallen still ends the access with an error, and
-  // error is the one flop that reads core_seen directly.
+  // and the request is high only in the REQUEST state. An acknowledge taken
+  // before core_ready has fallen ends the access normally: the core did the
+  // access before its reset and holds the read data through it.
   typedef enum logic [1:0] {
     IDLE,
     REQUEST,
@@ -101,7 +99,6 @@ module hortator_apb (
           end else if (acknowledge) begin
             state <= IDLE;
             ready <= 1'b1;
-            error <= !core_seen;
           end else begin
             apb_request <= 1'b1;
           end

@@ -2,8 +2,7 @@
 module reset_sample (
   input  logic clk,
   input  logic async_reset_n,
-  output logic seen_reset_n,            // falls with the reset, rises at the first edge after it
-  output logic sampled_reset_n          // falls at the first edge after the reset falls, rises one edge after seen_reset_n
+  output logic sampled_reset_n          // falls at the first edge after the reset falls, rises two edges after it rises
 );
 
   logic first_stage;
@@ -18,12 +17,12 @@ module reset_sample (
   end
 
   // A pulse between two edges still holds the first stage low at the next
-  // edge, so the second stage is low for at least one cycle.
+  // edge, so the second stage is low for at least one cycle. The first
+  // stage feeds the second and nothing else.
   always_ff @(posedge clk) begin
     second_stage <= first_stage;
   end
 
-  assign seen_reset_n = first_stage;
   assign sampled_reset_n = second_stage;
 
 endmodule

@@ -4,9 +4,15 @@ design = "design.json"
 # than the tools' default time-outs allow.
 patience = 3
 
+# The database that the netlist checks read: the final one, or with
+# -D stage=2_floorplan the floorplan's, so that CI searches the crossings
+# of the synthesized netlist before any layout.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/hortator/1_synth.v"
-odb = "build/hortator/6_final.odb"
+odb = "build/hortator/$stage.odb"
 gds = "build/hortator/6_final.gds"
 
 # MODES
@@ -133,7 +139,7 @@ reason = "held while the acknowledge is high, and taken by the APB side only wit
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asserted asynchronously and released through reset_sync, rst_n on clk and presetn on pclk; on pclk rst_n goes through reset_sample, whose second stage changes only at pclk edges and is the only copy that the APB slave's state, request, ready and read data flops read, while its first stage reaches the error flag alone"
+reason = "asserted asynchronously and released through reset_sync, rst_n on clk (a whole synchroniser for the core and one for each handshake output's gate) and presetn on pclk; on pclk rst_n goes through reset_sample, whose second stage changes only at pclk edges and is the only copy of the core reset that the APB slave's flops read"
 
 # COVERAGE
 # Each half of a merged row sums 32 groups, each below 2^23 in magnitude

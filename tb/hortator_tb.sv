@@ -1508,7 +1508,12 @@ module hortator_tb;
     apb_check_retry(entry10);
 
     // Short core resets in every cycle of a write but the one before it ends,
-    // where the acknowledge may already be on its way.
+    // where the acknowledge may already be on its way. A reset that falls
+    // before the edge ahead of the one at which pready rises ends the write
+    // with pslverr. In the last position the reset falls just after that
+    // edge, so the APB side first samples it at the edge at which pready
+    // rises, and the write may end either way; with or without pslverr the
+    // core may have done it, and the next access ends normally.
     shortest_write(entry13, waits);
     for (int position = 1; position < waits; position++) begin
       value = gate_table_value(32'h0000_5E12, position);
@@ -1525,7 +1530,7 @@ module hortator_tb;
           rst_n = 1'b1;
         end
       join
-      if (!error) begin
+      if (!error && position < waits - 1) begin
         fail($sformatf("write met a short core reset after %0d access cycles and ended without apb_pslverr",
                        position));
       end
