@@ -14,7 +14,7 @@ export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR ECO_NEW_CELLS
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: reports path-classes hold-cells clock-tree power-classes synth floorplan gpl place cts route eco final views views-record view-hashes view-hashes-test gds-dates-test step-hashes picture ci signoff signoff-run own-checks bench early check-gpl check-final outline-test single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x apb-split reference-model clean FORCE
+.PHONY: reports path-classes hold-cells clock-tree power-classes synth floorplan gpl place cts grt route eco final views views-record view-hashes view-hashes-test gds-dates-test step-hashes picture ci signoff signoff-run own-checks bench crossings early check-gpl check-final outline-test single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x apb-split reference-model clean FORCE
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -33,7 +33,8 @@ FLOORPLAN_INPUTS := $(BUILD_DIR)/1_synth.v $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)
 GPL_INPUTS := $(BUILD_DIR)/2_floorplan.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/scan_stitch.tcl $(COMMON_INPUTS)
 PLACE_INPUTS := $(BUILD_DIR)/3_gpl.odb $(FLOW_DIR)/place.tcl $(COMMON_INPUTS)
 CTS_INPUTS := $(BUILD_DIR)/3_place.odb $(FLOW_DIR)/cts.tcl $(COMMON_INPUTS)
-ROUTE_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
+GRT_INPUTS := $(BUILD_DIR)/4_cts.odb $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
+ROUTE_INPUTS := $(BUILD_DIR)/5_1_grt.odb $(FLOW_DIR)/route.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
 ECO_INPUTS := $(BUILD_DIR)/5_route.odb $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/eco_hold.tcl $(FLOW_DIR)/eco_cells.tcl $(FLOW_DIR)/eco_swaps.tcl $(FLOW_DIR)/routing.tcl $(COMMON_INPUTS)
 FINAL_INPUTS := $(BUILD_DIR)/5_eco.odb $(BUILD_DIR)/5_eco.spef $(FLOW_DIR)/final.tcl $(FLOW_DIR)/routing.tcl \
   $(FLOW_DIR)/gds_dates.py $(COMMON_INPUTS)
@@ -67,6 +68,9 @@ $(HASH_DIR)/place.sha256: $(PLACE_INPUTS) FORCE
 $(HASH_DIR)/cts.sha256: $(CTS_INPUTS) FORCE
 	$(call stage_hash,$(CTS_INPUTS),threads $(THREADS))
 
+$(HASH_DIR)/grt.sha256: $(GRT_INPUTS) FORCE
+	$(call stage_hash,$(GRT_INPUTS),threads $(ROUTE_THREADS))
+
 $(HASH_DIR)/route.sha256: $(ROUTE_INPUTS) FORCE
 	$(call stage_hash,$(ROUTE_INPUTS),threads $(ROUTE_THREADS))
 
@@ -85,6 +89,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 gpl: $(BUILD_DIR)/3_gpl.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
+grt: $(BUILD_DIR)/5_1_grt.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
@@ -108,6 +113,13 @@ $(BUILD_DIR)/3_place.odb: $(HASH_DIR)/place.sha256
 $(BUILD_DIR)/4_cts.odb: $(HASH_DIR)/cts.sha256
 	@mkdir -p $(LOG_DIR)
 	$(OPENROAD) $(FLOW_DIR)/cts.tcl | tee $(LOG_DIR)/4_cts.log
+
+# The global route and its repair, then the detailed route from the
+# repaired global route's database, each a stage of its own so that a build
+# stopped in the detailed route starts again there.
+$(BUILD_DIR)/5_1_grt.odb: $(HASH_DIR)/grt.sha256
+	@mkdir -p $(LOG_DIR)
+	THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) $(FLOW_DIR)/global_route.tcl | tee $(LOG_DIR)/5_1_grt.log
 
 $(BUILD_DIR)/5_route.odb: $(HASH_DIR)/route.sha256
 	@mkdir -p $(LOG_DIR)
@@ -182,10 +194,10 @@ gds-dates-test:
 # Every stage writes the SHA-256 of its database after each step
 # (reports/hashes_<stage>.txt); this gathers them in stage order, for
 # comparing two builds.
-STAGES := floorplan gpl place cts route
+STAGES := floorplan gpl place cts grt route
 step-hashes:
 	@for stage in $(STAGES); do cat $(BUILD_DIR)/reports/hashes_$$stage.txt; done
-	@cd $(BUILD_DIR) && sha256sum 1_synth.v 2_floorplan.odb 3_gpl.odb 3_place.odb 4_cts.odb 5_route.odb 5_route.spef \
+	@cd $(BUILD_DIR) && sha256sum 1_synth.v 2_floorplan.odb 3_gpl.odb 3_place.odb 4_cts.odb 5_1_grt.odb 5_route.odb 5_route.spef \
 	  5_eco.odb 5_eco.spef 6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef
 
 # CHECKS
