@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 to r11 and r13 to r20, the final database; for run r21, the tree stage; for run r22, the routed database; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11, r13 to r20 and r22, the final database; for run r21, the tree stage; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -273,14 +273,15 @@ without taps or macros.
      - `r21_port_faults.rst`_
    * - r22
      - 7ce76c8; the RTL repairs at the ports with the reset gates at the
-       pins (development run from a clean clone, ended in the ECO by the session's end)
-     - detailed route (flow's extraction)
-     - +6.3
+       pins (make final views and make signoff from a clean clone; SIGNOFF
+       FAIL on crossings, the core reset synchronisers' first stages)
+     - final (sign-off)
+     - +11.19
      - 0
-     - +7.1 (FF)
+     - +7.10 (FF)
      - 0
      - 0
-     - 11,700 (global route)
+     - 11,700.4 (sign-off)
      - `r22_port_repairs.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst

@@ -2,18 +2,26 @@ Run r22: the layout of the port repairs
 =======================================
 
 Run r22 is ``make final views THREADS=8 ROUTE_THREADS=12`` from a clean
-clone of commit ``7ce76c8``: the RTL repairs of commits ``2f5279b`` and
-``44a9f78`` (the handshake outputs gated by their own copies of the core
-reset synchroniser until the core's release, the queue of lookup answers,
-the APB slave's core reset through one edge), the frozen outline of
-commit ``b3cad1e`` with the die-area bound of 62,690 to 62,700 um2, and
-the placement of commit ``a8156aa``, which puts each handshake output's
-reset gate and synchroniser copy beside its port buffer. The flow is run
-r21's: run r20's clock gates placed for the tree, the tree stage's enable
-repair and 30 ps more hold margin inside ``pclk``. It reached the routed
-database with no router marker, setup +6.3 ps at SS and hold +7.1 ps at
-FF in the flow's extraction; the run was stopped in the
-ECO, so it has no final database, views or sign-off yet.
+clone of commit ``7ce76c8``, then ``make views-record`` and, with the clone
+fast-forwarded to commit ``5a14627`` (its recorded views; no stage input
+changed), the whole ``make signoff THREADS=8 ROUTE_THREADS=12``. It lays
+out the RTL repairs of commits ``2f5279b`` and ``44a9f78`` (the handshake
+outputs gated by their own copies of the core reset synchroniser until the
+core's release, the queue of lookup answers, the APB slave's core reset
+through one edge), the frozen outline of commit ``b3cad1e`` with the
+die-area bound of 62,690 to 62,700 um2, and the placement of commit
+``a8156aa``, which puts each handshake output's reset gate and
+synchroniser copy beside its port buffer. The flow is run r21's: run r20's
+clock gates placed for the tree, the tree stage's enable repair and 30 ps
+more hold margin inside ``pclk``.
+
+Verdict: **SIGNOFF FAIL**, not signed off. 27 checks passed, among them
+slack (setup +11.19 ps at SS in func, hold +7.10 ps at FF), rtl, equiv,
+electrical, clocks, ir, drc, lvs and ``rebuilt`` against its own recorded
+views; ``crossings`` failed on the structure of the core reset
+synchronisers of the repairs (section Sign-off). Lock read "not
+applicable": the clone had no folder of locked limits beside it. Every own
+check passed.
 
 Stages
 ------
@@ -140,31 +148,143 @@ off the global-route figures, both within the shifts that the
 global-route margins allow for. Setup is 3.7 ps short of the integration
 margin (+10 ps at SS), which the ECO's threshold swaps are there to take;
 hold is 2.1 ps over its +5 ps and 1.1 ps over the ECO's 6 ps, so the ECO
-should add no cell and route nothing again.
+added no cell and routed nothing again.
+
+ECO, final database and views
+-----------------------------
+
+The ECO needed threshold swaps alone (1.3 minutes) and added no cell::
+
+   ECO before: setup 6.3 ps at SS, hold 7.1 ps over SS and FF, 0 slew and capacitance violations, 0 router markers
+   ECO round 1: worst setup slack at SS after threshold swaps 11.2 ps
+   ECO 0 threshold swaps for hold, worst hold slack 7.1 ps over SS and FF
+   ECO 1 threshold swaps, 0 other resizes
+   after ECO ss: setup WNS 11.2 ps TNS 0.0 ps, hold WNS 26.4 ps TNS 0.0 ps
+   after ECO ff: setup WNS 183.3 ps TNS 0.0 ps, hold WNS 7.1 ps TNS 0.0 ps
+
+The final stage took 3.3 minutes and the views about 14. The hand-off
+SDC's reference registers and clock arrival (func mode; SRAMs and clock
+gates left out)::
+
+   HANDOFF CLOCK func SS clk registers 10990 latency mean 429.6 ps, earliest 394.1 ps, latest 457.3 ps, spread 63.2 ps
+   HANDOFF CLOCK func SS pclk registers 58 latency mean 174.0 ps, earliest 170.8 ps, latest 177.7 ps, spread 6.9 ps
+   HANDOFF CLOCK func FF clk registers 10990 latency mean 265.3 ps, earliest 244.1 ps, latest 287.8 ps, spread 43.6 ps
+   HANDOFF CLOCK func FF pclk registers 58 latency mean 111.1 ps, earliest 107.6 ps, latest 114.6 ps, spread 6.9 ps
+
+The final database without wiring is ``runs/r22_layout.png``. Every
+hand-off SDC gave the block's own slacks when read back (``HANDOFF
+CHECK PASS`` for both modes at both corners). The abstract was byte for
+byte Release 1.2's; the other views differ from it.
+
+Sign-off
+--------
+
+The whole sign-off run took 61 minutes beside other work (run r18's: 30.4
+minutes). Its figures, against the aims of Release 1.2 and Release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Run r22
+     - Aim
+   * - Setup, func, SS / TT / FF
+     - +11.19 / +121.7 / +183.3 ps
+     - at least +10 ps at SS
+   * - Setup, shift, SS / TT / FF
+     - +50.7 / +275.8 / +400.5 ps
+     - met
+   * - Hold, both modes, SS / TT / FF
+     - +26.4 / +17.5 / +7.10 ps
+     - at least +5 ps
+   * - Single-cycle paths (own check)
+     - intact, +228.0 and +155.2 ps at SS
+     - intact
+   * - Placed cells (own check)
+     - 81,771, 1.02 of the plan; SLVT 4.89%
+     - 72,000 to 88,000; at most 28%
+   * - Standard-cell area
+     - 11,700.4 um2
+     - at most 11,238 um2 (Release 1.3)
+   * - Power at TT, workload activity
+     - 107.97 mW: 66.48 in the SRAMs, 41.49 outside them, 7.44 of it clock, 1.40 leakage (estimate)
+     - outside the SRAMs at most 39.8 mW (Release 1.3)
+   * - clk latency, mean at SS
+     - 429.6 ps (port skew 35.5 ps against 44.45)
+     - at most 450 ps (Release 1.3)
+   * - Static IR drop
+     - 0.63% VDD, 0.65% VSS (4.43 and 4.56 mV; estimate)
+     - at most 3%
+   * - Slew and capacitance
+     - 0 over; worst 269.8 ps and 10.86 fF
+     - within Liberty's limits
+   * - DRC, LVS, routing
+     - 0 violations in 128 of 638 windows (51,709 stock markers not judged), 0 opens and shorts, 0 router markers; 985,952 um of wire
+     - clean
+   * - Die
+     - 289.17 x 216.81 um, 62,694.9 um2
+     - 62,690 to 62,700 um2
+
+``crossings`` failed on one item, ``reset/rst_n``::
+
+   rst_n to u_apb.u_core_reset.first_stage: stage 1 of 2 (u_apb.u_core_reset.first_stage) must feed one flip-flop
+   of its own clock and nothing else, and feeds u_apb.error, u_apb.u_core_reset.second_stage, rst_n to
+   u_core_reset.first_stage: stage 1 of 2 (u_core_reset.first_stage) must feed one flip-flop of its own clock and
+   nothing else, and feeds u_core_reset.g_copy[0].second_stage, u_core_reset.g_copy[1].second_stage,
+   u_core_reset.g_copy[2].second_stage and 3 more
+
+Both structures came with the repairs of commit ``2f5279b``: the six
+copies of the core reset synchroniser shared one first stage, and the APB
+side's error flag read the first stage of its ``reset_sample``. A first
+stage can be metastable after ``rst_n`` changes, and flops that read it
+may resolve it differently. Commit ``b720b69`` gives each copy a whole
+synchroniser and takes the first stage off the error flag (design review,
+fault 17). The check had not run before this layout: CI ran the early
+sign-off, which leaves crossings out, and the bench, neither of which
+judges a synchroniser's structure. ``make crossings`` now runs it on the
+floorplan's netlist in CI; on this run's floorplan it fails with the same
+item, and on commit ``b720b69``'s it passes.
+
+The other checks passed: lock not applicable, as above; rebuilt 8 of 8
+against the views recorded from this build; size, structure, design,
+bench (15 runs, 95.57 weights a cycle), equiv, coverage (100% of lines and
+branches), mutants (29 of 30, the known survivor), rtl, gatesim,
+placement, lvs, grid, drc, parasitics, electrical, slack (39 items),
+corners, power, ir, macros, constrained, clocks, exceptions, sdc, routing
+and goals (the die-area bound among them). The own checks (layout target
+check with the frozen outline and 1,123 pins, single-cycle paths, scan
+shift through 16 chains, reset-x, apb-split, both lane counts with
+``router_stall`` at four, view hashes), the picture and the reports
+passed in the same ``make signoff``.
+
+Detailed-route markers
+----------------------
+
+The router's report after its second pass (3,338 markers) was read by rule,
+layer and place: 1,863 end-of-line keep-out, 494 metal spacing, 397
+end-of-line spacing, 283 rechecks, 218 shorts and 83 cut spacing; 2,400 on
+M2, 498 on M3, 176 on M4 and 170 on M1. By 30 um squares they lie in a band
+below the bank row (y 90 to 150 um, x 60 to 240 um), where the global
+route's congestion map of this run (``runs/r22_congestion.png``, drawn
+after the first global route) is also densest, with a second group at
+the west edge. Most are on M2 and M1, where the cells' pins are reached;
+which cells and nets they belong to was not counted. What made the whole route
+three times run r18's was not found: the route stage's script is the same
+as run r18's, and the placement density there was not compared with run
+r18's.
 
 Not run or not checked
 ----------------------
 
-- The routed database was finished near the end of the working time, and
-  the run was stopped in the ECO that followed, so there is no ECO, final database, views, sign-off or own check on the
-  layout of the repaired RTL. All figures above are the flow's own
-  (placement, global-route or the flow's extraction); none is the
-  sign-off's.
-- The route stage writes the repaired global route (``5_1_grt.odb`` and
-  its guides) but no stage starts from it, so a build that stops in the
-  detailed route routes again from the tree stage's database.
+- The lock check: the clone's folder had no locked limits beside it; run
+  r18 read them.
+- Flat timing with two instances, a mirrored placement and device-level
+  LVS, as in every run.
 
 Next
 ----
 
-- Split the route stage at its repaired global route, so that a build that
-  stops in the detailed route starts again from ``5_1_grt.odb`` (about
-  110 minutes saved), and read the router's markers by layer and rule in
-  its first passes.
-- From run r22's routed database (the clone's build folder, where it is
-  kept), the ECO, final database and views, then ``make views-record``,
-  the recorded views committed and the clone fast-forwarded to that
-  commit (no stage input changes), and the whole ``make signoff`` there.
-  A build from the start takes about five and a half hours at run r22's
-  stage times (tree stage 53.2 minutes, global-route repair 106.5,
-  detailed route 134.1).
+- Lay out commit ``b720b69``'s RTL (run r23, a clean clone of commit
+  ``9bdc1c6`` with the route stage split at the repaired global route), and
+  run its whole ``make signoff`` from a clean clone.

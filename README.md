@@ -20,17 +20,22 @@ own check passed, and it meets the block's integration margin (setup
 byte, as that of runs r17a and r17b (commit `5a7c464`, the same stage
 inputs) and of run r18b, a second clean-clone build of commit `115df3f`.
 Release 1.1 (run r16) and Release 1.0 (run r14) are kept below as history.
-Release 1.2's RTL has three faults at the ports that the RTL on main
-repairs (commits `2f5279b` and `44a9f78`; Hortator-MOE design review,
-section Faults found at the ports): a core reset pulse between two `clk`
-edges lets a transfer complete while the core is in reset, a router pass
-at four lanes can answer with the next router pass's experts, and a core
-reset at a `pclk` edge can hang the APB bus. That RTL, on the outline
-that the flow now holds fixed, has not been laid out to a signed-off
-database yet: run r22, a clean-clone build of commit `7ce76c8`, met
-setup and hold after its global-route repair (+9.7 ps at SS, +13.7 ps at
-FF) and reached a routed database with no router marker (+6.3 ps setup at SS and +7.1 ps hold at FF in the flow's extraction) and was stopped in its ECO (`runs/r22_port_repairs.rst`), so no layout of it
-is signed off. Release 1.3, which recovers power and area, is in progress
+Release 1.2's RTL has three faults at the ports
+that the RTL on main repairs (commits `2f5279b`, `44a9f78` and `b720b69`;
+Hortator-MOE design review, section Faults found at the ports): a core
+reset pulse between two `clk` edges lets a transfer complete while the
+core is in reset, a router pass at four lanes can answer with the next
+router pass's experts, and a core reset at a `pclk` edge can hang the APB
+bus. No layout of that RTL is signed off yet. Run r22, a clean-clone
+build of commit `7ce76c8` and its whole `make signoff`, met every bar of
+Release 1.2 (setup +11.19 ps at SS, hold +7.10 ps at FF, 81,771 cells)
+but gave SIGNOFF FAIL: the sign-off's crossings check found that the
+repairs' core reset synchronisers fed a first stage to more than its own
+second stage (`runs/r22_port_repairs.rst`; design review, fault 17).
+Commit `b720b69` mends that, and CI now runs the crossings check on the
+floorplan's netlist; run r23, a clean-clone build of commit `9bdc1c6`,
+lays the mended RTL out and had not reached its detailed route's end at
+the last commit. Release 1.3, which recovers power and area, is in progress
 (section Release 1.3); its development runs r19 to r21 are not signed
 off.
 
@@ -82,9 +87,10 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis, floorplan and global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `7ce76c8` (1,419 s, beside run r22's tree stage), of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change the placement stage, which CI does not run, and records |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis and floorplan with the sign-off's crossings check on the floorplan's netlist; global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `7ce76c8` (1,419 s, beside run r22's tree stage), of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change the placement stage, which CI does not run, and records |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
-| `make cts`, `make route`, `make eco`, `make final` | The clock tree, routing, the ECO on the routed database, fill and GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make final` | The clock tree, the global route with its repair, the detailed route, the ECO on the routed database, fill and GDS |
+| `make crossings` | The sign-off's crossings check on the floorplan's netlist (`signoff run ... --only crossings -D stage=2_floorplan`), in CI |
 | `make views` | The hand-off views from the final database (integration notes, section Hand-off views) |
 | `make views-record` | After a release run: copies the views that fit the repository into `views/` and writes `views/hortator.sha256`, the SHA-256 of every view, GDS and SPEF included |
 | `make view-hashes` | Compares a rebuild's views with `views/hortator.sha256` (an own check of `make signoff`) |
@@ -166,7 +172,10 @@ Closed (each with its run or commit):
   that fails on the RTL before the repair and passes after it:
   `+test=reset_pulse` in the bench, `+test=router_stall` at four lanes
   (`make lanes`) and `tests/apb_split` (`make apb-split`); all in CI
-  (design review, section Faults found at the ports).
+  (design review, section Faults found at the ports). The repairs'
+  synchronisers have the structure that the sign-off's crossings check
+  asks for (commit `b720b69`, design review, fault 17), judged in CI on the
+  floorplan's netlist by `make crossings`.
 - The frozen outline held by the flow: `flow/outline.tcl` fixes the die
   and the notch, the floorplan places them whatever the cell area, and the
   layout check compares the die, the notch and all 1,123 signal pins with
@@ -181,26 +190,35 @@ Closed (each with its run or commit):
 
 Open, and known weaknesses:
 
-- The layout and sign-off of the repaired RTL. Run r21 (commit `a43db49`)
-  stopped in its global-route repair; its synthesis had merged the five
-  port copies of the core reset synchroniser into the core reset's own
-  flop, which commit `44a9f78` prevents. With the copies apart, the
-  placement of commit `44a9f78` missed the bound from `rst_n` to
-  `cmd_ready` by 28.3 ps at SS (the gate stood by `cmd_ready`'s flop, 255
-  ps of wire from its pin); commit `a8156aa` moves each gate and its copy
-  beside the port buffer, and its placement has no setup miss at SS (worst
-  +6.3 ps; `runs/r21_port_faults.rst`). Run r21's own global-route repair
-  left a lane path at -32.7 ps at SS. Run r22 (a clean clone of commit
-  `7ce76c8`, `runs/r22_port_repairs.rst`) placed that commit with no setup
-  miss at SS (+6.3 ps), ended its tree stage at -1.5 ps setup at SS and
-  its global-route repair at +9.7 ps setup at SS and +13.7 ps hold at FF,
-  with no overflow, and its detailed route (134.1 minutes, three times run
-  r18's) left no marker, +6.3 ps setup at SS and +7.1 ps hold at FF in
-  the flow's extraction. The ECO, final database, views and the whole
-  `make signoff` of that build remain.
-  Until a layout of this RTL signs off,
-  Release 1.2 is the signed-off layout, with the three faults, and
-  `views/` holds its views.
+- The layout and sign-off of the repaired RTL. Run r22 (a clean clone of
+  commit `7ce76c8`, `runs/r22_port_repairs.rst`) laid out the first form
+  of the repairs with no setup miss after placement, a global-route repair
+  that reached its margin, no router marker and an ECO of one threshold
+  swap, and its whole `make signoff` passed 27 checks with setup +11.19 ps
+  at SS, hold +7.10 ps at FF, 81,771 cells (1.02 of the plan), SLVT
+  4.89%, IR drop 0.65% and clk latency 429.6 ps at SS, but failed
+  `crossings`: the six copies of the core reset synchroniser shared one
+  first stage, and the APB side's error flag read the first stage of its
+  `reset_sample`. Commit `b720b69` gives each copy a whole synchroniser and
+  takes the first stage off the error flag; an acknowledge that the APB
+  side takes at the edge at which it samples the core reset now ends the
+  access normally (interface, section Resets), and the bench's last
+  position of the short-reset sweep accepts either end. The crossings
+  check had never run before a layout; `make crossings` (in CI) runs it on
+  the floorplan's netlist, where it fails on run r22's and passes on
+  commit `b720b69`'s. Run r23 (a clean clone of commit `9bdc1c6`) lays out
+  the mended RTL; its layout, views and whole `make signoff` remain.
+  Until a layout of this RTL signs off, Release 1.2 is the signed-off
+  layout, with the three faults, and `views/` holds its views.
+- A whole build now takes about five and a half hours at run r22's stage
+  times (global placement 18.0 minutes, tree stage 53.2, global route and
+  repair 106.5, detailed route 134.1), against 3 hours 33 minutes in run
+  r18, so a build and its sign-off do not fit in one working stretch. The
+  route stage is now split at the repaired global route (`make grt`, then
+  `make route`), so a build stopped in the detailed route starts again
+  there. The detailed route's threefold time is not explained: its
+  script is run r18's, and its markers after the second pass lie in a
+  band below the bank row.
 
 - Release 1.3's aims for power, area and clock latency are not met yet
   (section Release 1.3, runs r19 and r20). Run r20 failed the sign-off's
@@ -247,7 +265,7 @@ Release 1.3 recovers power and area at their causes, with the ports,
 budgets, outline, floorplan and RTL of Release 1.2 (specification, section
 Power and area). `make power-classes` (after the sign-off) splits the
 standard cells' area and power by class, and `make clock-tree` gives the
-tree by level. Two development runs have been made, neither a release:
+tree by level. The development runs, none of them a release:
 
 - Run r19 (`runs/r19_power_area.rst`, commit `899170d`): BUFx24 on the
   clock pins, BUFx4 to BUFx12 leaves of up to 16 pins, no dummy loads, and
@@ -265,12 +283,15 @@ tree by level. Two development runs have been made, neither a release:
   62.0 minutes (setup -34.0 ps at SS after it, 80,218 cells), and it
   stopped in the global-route repair, so it gives no power, area or
   latency figure of a final database.
+- Run r22 (`runs/r22_port_repairs.rst`, commit `7ce76c8`): run r21's flow
+  on the repaired RTL with the reset gates at the pins, to a final
+  database and a whole `make signoff` (SIGNOFF FAIL on crossings only).
 
-| Aim | Run r18 | Run r19 | Run r20 | Status |
-|---|---|---|---|---|
-| Power outside the SRAMs at most 39.8 mW at TT | 44.21 mW | 40.72 mW (clock tree and gates 6.46 mW) | 41.58 mW (clock tree and gates 7.53 mW) | open |
-| Standard-cell area at most 11,238 um2 | 11,829.1 um2 | 11,705.1 um2 | 11,668.2 um2 | open |
-| clk latency at SS at most 450 ps | 564.0 ps | 517.4 ps | 455.8 ps | open |
+| Aim | Run r18 | Run r19 | Run r20 | Run r22 | Status |
+|---|---|---|---|---|---|
+| Power outside the SRAMs at most 39.8 mW at TT | 44.21 mW | 40.72 mW (clock tree and gates 6.46 mW) | 41.58 mW (clock tree and gates 7.53 mW) | 41.49 mW (clock tree and gates 7.44 mW) | open |
+| Standard-cell area at most 11,238 um2 | 11,829.1 um2 | 11,705.1 um2 | 11,668.2 um2 | 11,700.4 um2 | open |
+| clk latency at SS at most 450 ps | 564.0 ps | 517.4 ps | 455.8 ps | 429.6 ps | met in run r22, which is not signed off |
 
 The gate copies took 62 ps off the latency but added 1.07 mW of clock tree
 and gate power, so run r20's power outside the SRAMs is 0.86 mW above run
