@@ -1,5 +1,5 @@
 Run r10: the first ``make signoff`` from a clean clone to GDS and sign-off
-=========================================================================
+==========================================================================
 
 Run r10 is the committed flow built from a clean clone of the repository
 with ``make signoff THREADS=8 ROUTE_THREADS=12``, from synthesis to the GDS,

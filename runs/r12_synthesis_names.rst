@@ -1,5 +1,5 @@
 Run r12: a synthesis that keeps the RTL's register names
-=======================================================
+========================================================
 
 Run r10's sign-off left the RTL comparison (``rtl``) open: 215 registers of
 the RTL and 193 of the final netlist had no partner, and the 3,260

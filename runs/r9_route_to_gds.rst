@@ -1,5 +1,5 @@
 Run r9: detailed route, ECO, GDS and the first full sign-off on a layout
-=======================================================================
+========================================================================
 
 Run r9 is run r8's placement and clock tree (commit e793f35, the tree stage
 without the repeated hold repair) routed with the layer adjustments of
