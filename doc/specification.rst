@@ -1152,7 +1152,10 @@ excluded for the reason given under Passes, and an RTL change needs a
 reason from a report, a review or a failing test. Commit 2f5279b changed
 the RTL for the three faults at the ports in the Hortator-MOE design
 review (section Faults found at the ports), each with a test that fails
-before it.
+before it; commit 44a9f78 kept the synchroniser copies apart in synthesis,
+and commit b720b69 gave each copy a first stage of its own and took the
+first stage off the APB error flag, for the sign-off's crossings check
+that failed on run r22's netlist (fault 17).
 
 The outline is the one measured at the first placement (run r5), a die of
 289.17 x 216.81 um less a notch of 101.196 x 86.67 um, with a notched core
