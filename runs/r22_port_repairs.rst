@@ -269,7 +269,11 @@ below the bank row (y 90 to 150 um, x 60 to 240 um), where the global
 route's congestion map of this run (``runs/r22_congestion.png``, drawn
 after the first global route) is also densest, with a second group at
 the west edge. Most are on M2 and M1, where the cells' pins are reached;
-which cells and nets they belong to was not counted. What made the whole route
+which cells and nets they belong to was not counted. The cells' area in the
+30 um squares of the band's lower half (y 90 to 120 um) is 28% to 39% of
+each square, no more than in the row of squares south of it (32% to 39%),
+so the band is not denser in cells; it lies along the banks' south edges,
+where their pins are. What made the whole route
 three times run r18's was not found: the route stage's script is the same
 as run r18's, and the placement density there was not compared with run
 r18's.
