@@ -34,8 +34,9 @@ repairs' core reset synchronisers fed a first stage to more than its own
 second stage (`runs/r22_port_repairs.rst`; design review, fault 17).
 Commit `b720b69` mends that, and CI now runs the crossings check on the
 floorplan's netlist; run r23, a clean-clone build of commit `9bdc1c6`,
-lays the mended RTL out and had not reached its detailed route's end at
-the last commit. Release 1.3, which recovers power and area, is in progress
+lays the mended RTL out (`runs/r23_crossings_repair.rst`): its global-route
+repair ended at +10.8 ps setup at SS and -0.9 ps hold at FF on one
+endpoint, and its detailed route was running at the last commit. Release 1.3, which recovers power and area, is in progress
 (section Release 1.3); its development runs r19 to r21 are not signed
 off.
 
@@ -206,8 +207,13 @@ Open, and known weaknesses:
   position of the short-reset sweep accepts either end. The crossings
   check had never run before a layout; `make crossings` (in CI) runs it on
   the floorplan's netlist, where it fails on run r22's and passes on
-  commit `b720b69`'s. Run r23 (a clean clone of commit `9bdc1c6`) lays out
-  the mended RTL; its layout, views and whole `make signoff` remain.
+  commit `b720b69`'s. Run r23 (a clean clone of commit `9bdc1c6`,
+  `runs/r23_crossings_repair.rst`) lays out the mended RTL: placement
+  +7.4 ps setup at SS, tree stage -11.9 ps, global-route repair +10.8 ps
+  setup at SS and -0.9 ps hold at FF on one endpoint that a step after the
+  hold passes moved (not yet read), so its ECO will likely need delay
+  cells and a second route of every net. Its detailed route, ECO, final
+  database, views and whole `make signoff` remain.
   Until a layout of this RTL signs off, Release 1.2 is the signed-off
   layout, with the three faults, and `views/` holds its views.
 - A whole build now takes about five and a half hours at run r22's stage
