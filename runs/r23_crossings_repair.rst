@@ -58,12 +58,16 @@ database is expected to miss hold at FF by several ps, and the ECO to add
 delay cells, which routes every signal net again (about an hour in run
 r14, likely longer here).
 
+The detailed route (ROUTE_THREADS = 12) from ``5_1_grt.odb`` read the
+guides from the database. Its pass 0 took 33.8 minutes (run r22's 41.2)
+and left 27,043 markers, pass 1 4,897 and pass 2 3,933; it was in pass 3,
+about 105 minutes in, when the working time ended, and was stopped there.
+
 Not run or not checked
 ----------------------
 
-- The detailed route was running when the record was written, and the
-  working time ends before it, its ECO, the final database, the views and
-  the whole sign-off can run. The route stage now starts from this run's
+- The detailed route was stopped in its pass 3, so there is no routed
+  database, ECO, final database, views or sign-off of this run. The route stage now starts from this run's
   ``5_1_grt.odb``, which the build folder keeps.
 
 Next

@@ -36,7 +36,8 @@ Commit `b720b69` mends that, and CI now runs the crossings check on the
 floorplan's netlist; run r23, a clean-clone build of commit `9bdc1c6`,
 lays the mended RTL out (`runs/r23_crossings_repair.rst`): its global-route
 repair ended at +10.8 ps setup at SS and -0.9 ps hold at FF on one
-endpoint, and its detailed route was running at the last commit. Release 1.3, which recovers power and area, is in progress
+endpoint, and its detailed route was stopped in its pass 3 (3,933 markers
+after pass 2) when the working time ended. Release 1.3, which recovers power and area, is in progress
 (section Release 1.3); its development runs r19 to r21 are not signed
 off.
 
