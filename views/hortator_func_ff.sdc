@@ -34,12 +34,12 @@ set_load 4 [all_outputs]
 # each reference below is the register that it chose on the final database.
 # The helper also propagates every clock on a built tree, as here.
 set_propagated_clock [all_clocks]
-# Budgets on clk count from its arrival at u_sequencer.response_act_error[6]$_DFF_P_/CLK, the register nearest the
-# mean arrival of the clk tree; at FF it carries 334.2 ps of latency.
-set core_outside [list -clock clk -reference_pin [get_pins {u_sequencer.response_act_error[6]$_DFF_P_/CLK}]]
-# Budgets on pclk count from its arrival at u_apb.apb_write_data[19]$_DFFE_PP_/CLK, the register nearest the
-# mean arrival of the pclk tree; at FF it carries 144.1 ps of latency.
-set apb_outside [list -clock pclk -reference_pin [get_pins {u_apb.apb_write_data[19]$_DFFE_PP_/CLK}]]
+# Budgets on clk count from its arrival at u_compute.u_gate_table.g_entry[71].value[15]$_DFF_P_/CLK, the register nearest the
+# mean arrival of the clk tree; at FF it carries 260.4 ps of latency.
+set core_outside [list -clock clk -reference_pin [get_pins {u_compute.u_gate_table.g_entry[71].value[15]$_DFF_P_/CLK}]]
+# Budgets on pclk count from its arrival at u_apb.state[0]$_SDFFE_PN0P_/CLK, the register nearest the
+# mean arrival of the pclk tree; at FF it carries 99.4 ps of latency.
+set apb_outside [list -clock pclk -reference_pin [get_pins {u_apb.state[0]$_SDFFE_PN0P_/CLK}]]
 
 # Fill stream
 set fill_inputs [get_ports {fill_tvalid fill_tdata* fill_tlast}]

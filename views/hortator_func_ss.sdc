@@ -34,12 +34,12 @@ set_load 4 [all_outputs]
 # each reference below is the register that it chose on the final database.
 # The helper also propagates every clock on a built tree, as here.
 set_propagated_clock [all_clocks]
-# Budgets on clk count from its arrival at u_compute.g_lane[1].u_lane.pair_sum[1][8]$_DFF_P_/CLK, the register nearest the
-# mean arrival of the clk tree; at SS it carries 564.0 ps of latency.
-set core_outside [list -clock clk -reference_pin [get_pins {u_compute.g_lane[1].u_lane.pair_sum[1][8]$_DFF_P_/CLK}]]
-# Budgets on pclk count from its arrival at u_apb.apb_word_address[8]$_DFFE_PP_/CLK, the register nearest the
-# mean arrival of the pclk tree; at SS it carries 235.3 ps of latency.
-set apb_outside [list -clock pclk -reference_pin [get_pins {u_apb.apb_word_address[8]$_DFFE_PP_/CLK}]]
+# Budgets on clk count from its arrival at u_sequencer.response_fill_error[0]$_DFF_P_/CLK, the register nearest the
+# mean arrival of the clk tree; at SS it carries 425.2 ps of latency.
+set core_outside [list -clock clk -reference_pin [get_pins {u_sequencer.response_fill_error[0]$_DFF_P_/CLK}]]
+# Budgets on pclk count from its arrival at u_apb.error$_SDFF_PN0_/CLK, the register nearest the
+# mean arrival of the pclk tree; at SS it carries 157.3 ps of latency.
+set apb_outside [list -clock pclk -reference_pin [get_pins {u_apb.error$_SDFF_PN0_/CLK}]]
 
 # Fill stream
 set fill_inputs [get_ports {fill_tvalid fill_tdata* fill_tlast}]
