@@ -383,7 +383,9 @@ Core reset alone
    - An access whose setup phase begins after ``rst_n`` falls and ends at or
      before the third ``pclk`` edge after ``rst_n`` rises may end with
      ``apb_pslverr`` and no effect. A later access is done normally.
-   - ``cmd_ready`` rises no later than the fourth ``clk`` edge after
+   - ``cmd_ready``, ``fill_tready``, ``act_tready``, ``res_tvalid`` and
+     ``rsp_valid`` are low at the first three ``clk`` edges after ``rst_n``
+     rises. ``cmd_ready`` rises no later than the fourth ``clk`` edge after
      ``rst_n`` rises, and the first command can be accepted at the first
      edge at which it is high.
 

@@ -411,15 +411,18 @@ module hortator_tb;
       end
       if (!rst_n) begin
         release_edges = 0;
-      end else if (release_edges < 3) begin
+      end else if (release_edges < 4) begin
         release_edges = release_edges + 1;
       end
 
-      // The two-flop synchroniser holds the core for two edges after rst_n rises.
-      if (release_edges <= 2) begin
+      // The two-flop synchroniser holds the core for two edges after rst_n
+      // rises, and each output's own flop, cleared by the core reset until
+      // that release, rises at the third edge at the earliest: all five
+      // outputs are low at the first three edges (interface, Resets).
+      if (release_edges <= 3) begin
         // Covers: Ready and valid outputs complete a transfer on the reset edge
         if (cmd_ready || fill_tready || act_tready || res_tvalid || rsp_valid) begin
-          fail($sformatf("core in reset but cmd_ready %0b fill_tready %0b act_tready %0b res_tvalid %0b rsp_valid %0b",
+          fail($sformatf("within three edges of the core reset but cmd_ready %0b fill_tready %0b act_tready %0b res_tvalid %0b rsp_valid %0b",
                          cmd_ready, fill_tready, act_tready, res_tvalid, rsp_valid));
         end
       end else begin
