@@ -14,7 +14,7 @@ export BUILD_DIR FLOW_DIR THREADS VIEWS_DIR ECO_NEW_CELLS
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: reports path-classes hold-cells clock-tree power-classes synth floorplan gpl place cts grt route eco final views views-record view-hashes view-hashes-test gds-dates-test step-hashes picture ci signoff signoff-run own-checks bench crossings early check-gpl check-final outline-test single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x apb-split reference-model clean FORCE
+.PHONY: reports path-classes hold-cells clock-tree power-classes synth floorplan gpl place cts grt route eco final views views-record view-hashes view-hashes-test gds-dates-test step-hashes picture ci signoff signoff-run own-checks bench crossings early check-gpl check-final outline-test single-cycle single-cycle-final single-cycle-test scan-shift lanes reset-x apb-split release-edges reference-model clean FORCE
 
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
@@ -256,11 +256,16 @@ apb-split:
 reset-x:
 	bash tests/reset_x/run.sh
 
+# The bench's three-edge rule at the core reset's release, with its bad
+# input (tests/release_edges/run.sh).
+release-edges:
+	bash tests/release_edges/run.sh
+
 reference-model:
 	python3 tests/run_reference_model_tests.py
 
 # CI stops the flow at global placement.
-ci: bench crossings gpl early check-gpl outline-test single-cycle single-cycle-test lanes reset-x apb-split reference-model view-hashes-test gds-dates-test
+ci: bench crossings gpl early check-gpl outline-test single-cycle single-cycle-test lanes reset-x apb-split release-edges reference-model view-hashes-test gds-dates-test
 
 # FULL SIGN-OFF
 # Every stage to the final database, then the views (which the sign-off's
@@ -268,7 +273,7 @@ ci: bench crossings gpl early check-gpl outline-test single-cycle single-cycle-t
 # figures recorded in runs/signoff.csv, the project's own checks, the
 # picture and the record's reports. Each of those runs even when another
 # fails, and make names the ones that failed.
-OWN_CHECKS := check-final single-cycle-final scan-shift reset-x apb-split lanes reference-model view-hashes
+OWN_CHECKS := check-final single-cycle-final scan-shift reset-x apb-split release-edges lanes reference-model view-hashes
 
 # The sign-off's rebuilt check reads the views just built.
 signoff-run: final $(VIEWS)
