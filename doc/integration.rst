@@ -8,14 +8,11 @@ given in the Hortator-MOE interface, and its design in the Hortator-MOE
 specification. Figures name the run that made them; the runs are listed in
 the runs table of the repository (``runs/README.rst``).
 
-The signed-off layout is Release 1.2's. Its RTL predates the repairs of
-three faults at the ports (Hortator-MOE design review, section Faults found
-at the ports): in that layout a ``rst_n`` pulse that ends between two
-``clk`` edges can let a handshake output complete a transfer at the next
-edge, and a ``rst_n`` fall near a ``pclk`` edge can leave the APB bus hung
-until the next reset. The router pass fault needs four lanes and does not
-occur in it. The outcomes at the ports that the Hortator-MOE interface
-gives are those of the repaired RTL.
+The signed-off layout is Release 1.2.1's (run r23). It lays out the RTL
+that repairs three faults at the ports of Release 1.2 (Hortator-MOE design
+review, section Faults found at the ports), and the outcomes at the ports
+that the Hortator-MOE interface gives are those of this layout. Its
+outline, pins and LEF view are Release 1.2's, byte for byte.
 
 Outline, orientation and keep-outs
 ----------------------------------
@@ -138,12 +135,12 @@ carries (below).
      - ``pclk``
      - 4.5 ns
 
-In shift mode every port keeps at least 355 ps. In Release 1.2 (run r18) the worst setup slack from an input at SS is +10.05 ps (``fill_tdata[16]``), to an output +49.98 ps, and the worst inside the block +11.2 ps (the fill write path, in the flow's path class report); the worst hold slack from an input is +8.62 ps at FF and +8.11 ps at SS (``scan_in[8]``), and inside the block +6.37 ps at FF. Every port is timed with a
+In Release 1.2.1 (run r23) the worst setup slack at SS in func from an input is +13.32 ps, to an output +57.36 ps, and inside the block +11.25 ps (``u_prefetch.bank_fill_select[27]`` into bank 2's write data); the worst hold slack from an input is +12.25 ps at FF and +26.11 ps at SS, and inside the block +5.79 ps at FF (``u_activation.act_write_enable`` into the activation store's write enable). In shift mode the worst setup slack at SS from an input is +3,060 ps and to an output +3,961 ps (hand-off check of run r23). Every port is timed with a
 BUFx2_ASAP7_75t_R driver and a 4 fF load, with 5% derates on cells and nets
 and 10% on the SRAM macros, whose views are typical only.
 
-Reference registers of the hand-off SDC on run r18's final database, the
-Release 1.2 run:
+Reference registers of the hand-off SDC on run r23's final database, the
+Release 1.2.1 run:
 
 .. list-table::
    :header-rows: 1
@@ -155,20 +152,20 @@ Release 1.2 run:
      - ``pclk`` reference register, latency
    * - func
      - SS
-     - ``u_compute.g_lane[1].u_lane.pair_sum[1][8]$_DFF_P_/CLK``, 564.0 ps
-     - ``u_apb.apb_word_address[8]$_DFFE_PP_/CLK``, 235.3 ps
+     - ``u_sequencer.response_fill_error[0]$_DFF_P_/CLK``, 425.2 ps
+     - ``u_apb.error$_SDFF_PN0_/CLK``, 157.3 ps
    * - func
      - FF
-     - ``u_sequencer.response_act_error[6]$_DFF_P_/CLK``, 334.2 ps
-     - ``u_apb.apb_write_data[19]$_DFFE_PP_/CLK``, 144.1 ps
+     - ``u_compute.u_gate_table.g_entry[71].value[15]$_DFF_P_/CLK``, 260.4 ps
+     - ``u_apb.state[0]$_SDFFE_PN0P_/CLK``, 99.4 ps
    * - shift
      - SS
-     - ``u_sequencer.response_top_expert[7][2]$_SDFFCE_PN0P_/CLK``, 569.6 ps
-     - ``u_apb.apb_word_address[8]$_DFFE_PP_/CLK``, 235.3 ps
+     - ``u_compute.u_result_buffer.credits_owed[2]$_SDFF_PN0_/CLK``, 427.9 ps
+     - ``u_apb.error$_SDFF_PN0_/CLK``, 157.3 ps
    * - shift
      - FF
-     - ``u_sequencer.response_second_expert[2][2]$_SDFFCE_PN0P_/CLK``, 340.6 ps
-     - ``u_apb.apb_write_data[19]$_DFFE_PP_/CLK``, 144.1 ps
+     - ``u_sequencer.issue_kind[0]$_DFFE_PP_/CLK``, 259.6 ps
+     - ``u_apb.state[0]$_SDFFE_PN0P_/CLK``, 99.4 ps
 
 Clocks and resets
 -----------------
@@ -188,7 +185,7 @@ operation. The block generates no clocks, and its clock gates are internal.
 The SRAMs are clocked ahead of the registers that drive them (Hortator-MOE
 specification, section Clock tree).
 
-Clock arrival at the registers' active edges on run r18's final database
+Clock arrival at the registers' active edges on run r23's final database
 (func mode, the hand-off session of each corner; SRAMs and clock gates left
 out, as the sign-off's helper does):
 
@@ -204,28 +201,28 @@ out, as the sign-off's helper does):
      - Spread (skew)
    * - ``clk``
      - SS
-     - 10,939
-     - 564.0 ps
-     - 497.7, 593.6 ps
-     - 95.9 ps
+     - 10,995
+     - 425.2 ps
+     - 397.9, 453.1 ps
+     - 55.2 ps
    * - ``clk``
      - FF
-     - 10,939
-     - 334.2 ps
-     - 295.6, 360.2 ps
-     - 64.6 ps
+     - 10,995
+     - 260.4 ps
+     - 243.5, 280.6 ps
+     - 37.1 ps
    * - ``pclk``
      - SS
      - 58
-     - 235.6 ps
-     - 181.8, 248.5 ps
-     - 66.7 ps
+     - 157.2 ps
+     - 153.3, 167.4 ps
+     - 14.1 ps
    * - ``pclk``
      - FF
      - 58
-     - 144.1 ps
-     - 113.4, 154.7 ps
-     - 41.3 ps
+     - 99.4 ps
+     - 95.1, 107.7 ps
+     - 12.6 ps
 
 The SRAMs are clocked ahead of their drivers by design, so they lie
 outside these spreads.
@@ -279,25 +276,25 @@ only):
      - Value
      - Run
    * - Power at TT, workload activity, 1.125 GHz
-     - 110.8 mW, 66.6 mW of it in the SRAMs and 44.2 mW in the standard cells (9.9 mW in the clock network), 1.4 mW leakage
-     - r18 sign-off
+     - 107.9 mW, 66.6 mW of it in the SRAMs and 41.3 mW in the standard cells (7.3 mW in the clock tree and gates), 1.4 mW leakage
+     - r23 sign-off
    * - Static IR drop, ``VDD``, from the 27 M7 pin shapes
-     - 0.71% (4.95 mV), 24% of the 3% share
-     - r18 sign-off
+     - 0.55% (3.84 mV), 18% of the 3% share
+     - r23 sign-off
    * - Static IR drop, ``VSS``, from the 27 M7 pin shapes
-     - 0.96% (6.70 mV), 32% of the 3% share
-     - r18 sign-off
+     - 0.66% (4.62 mV), 22% of the 3% share
+     - r23 sign-off
 
-The sign-off's power table of run r18 (its power for each instance) shows
+The sign-off's power table of run r23 (its power for each instance) shows
 that its SRAM share has two parts. It takes the power that the SRAM
 models' typical Liberty views give with the workload activity (33.6 mW for
-the ten macros in run r18, 30.4 mW of it internal, 1.9 mW switching on
+the ten macros in run r23, 30.4 mW of it internal, 1.9 mW switching on
 their outputs and 1.3 mW leakage) and adds the fixed macro powers of the
 specification (33.0 mW), so its SRAM share is 66.6 mW. Power outside the
 SRAMs is the total less that share.
 
-With 0.71% taken in the block on ``VDD`` and 0.96% on ``VSS``, the top's
-grid has 2.29% of ``VDD`` (16.1 mV of 0.7 V) and 2.04% of ``VSS`` (14.3 mV)
+With 0.55% taken in the block on ``VDD`` and 0.66% on ``VSS``, the top's
+grid has 2.45% of ``VDD`` (17.2 mV of 0.7 V) and 2.34% of ``VSS`` (16.4 mV)
 down to the block's M7 pins.
 
 Static IR drop adds across levels. The block's drop is measured from its
@@ -354,15 +351,12 @@ Hand-off views
 
 The views that fit the repository are committed in ``views/``, and
 ``views/hortator.sha256`` holds the SHA-256 of every view. They were
-written by run r17a (commit ``5a7c464``), and Release 1.2's run r18 (commit
-``115df3f``, the same stage inputs) and its second build r18b rebuilt them
-byte for byte. The GDS is
-``993dcbf11992e339d3e435dde3c426c3358d5f51e6dd2d859da03c37096091b1`` and
-the SPEF at SS and FF (one extraction)
-``dda5280f6dad49b6e1a05747287087048dcacdf6d56ce752e2aa09d0796f4726``. A
-rebuild's views are compared with these by ``make view-hashes`` and by the
-sign-off's ``rebuilt`` check. The figures of the sections above are
-Release 1.2's (run r18).
+written by Release 1.2.1's run r23 (a clean-clone build of commit
+``9bdc1c6``); the LEF is Release 1.2's, byte for byte. The GDS is
+``d81d469c52fb20352239133754357296b9f51f2d0c0709060f1158dc0f5f6ace`` and the SPEF at SS and FF (one extraction)
+``ee282bb1565e96eaf0106484a0781c2b6d09b91f9e9b6c9fc7128f91f1d9c180``. A rebuild's views are compared with these by ``make view-hashes``
+and by the sign-off's ``rebuilt`` check. The figures of the sections
+above are Release 1.2.1's (run r23).
 
 SDC. The block's own constraints find each port budget's reference register
 through a Tcl helper of the sign-off tools, which an integrator does not
@@ -378,7 +372,7 @@ between corners, so take the file of the corner being timed.
 
 SPEF. Both corners' SPEF come from the platform's one set of extraction
 rules (``rcx_patterns.rules``, OpenROAD's ``extract_parasitics``), so the SS
-and FF files carry the same RC. On run r18's final database the SS view's SPEF, read with the func hand-off SDC, gave the sign-off's worst setup and hold slacks at SS (+10.05 and +8.11 ps against +10.050 and +8.114 ps), so it carries the RC that the sign-off timed with.
+and FF files carry the same RC. On run r23's final database the SS view's SPEF, read with the func hand-off SDC, gave the sign-off's worst setup and hold slacks at SS (+11.25 and +26.11 ps against +11.247 and +26.112 ps), so it carries the RC that the sign-off timed with.
 
 Liberty. The models are written by ``write_timing_model`` from the
 functional SDC without its port driving cells, which would otherwise be
@@ -397,7 +391,7 @@ Estimates and what was not run
 - Device-level LVS was not run: the kit has no LVS deck for ASAP7. The
   sign-off traces the GDS metal to the cells' pins instead (opens and
   shorts).
-- The sign-off's DRC deck judges the windows that it runs (128 of the die's 638 windows in run r18),
+- The sign-off's DRC deck judges the windows that it runs (128 of the die's 638 windows in run r23),
   and the kit's known markers on stock cells are not judged.
 - No mirrored or rotated placement of the block was built or timed, and no
   top-level flat timing with two instances was run.
@@ -406,20 +400,23 @@ How to rebuild
 --------------
 
 From a clean checkout, with the tools named in the README (the ``signoff``
-command among them): ``make signoff THREADS=8 ROUTE_THREADS=12`` builds every
-stage to GDS and runs the views, the whole sign-off and the project's own
-checks; ``make views`` alone rebuilds the views from the final database.
-Stages rerun only when the content of their inputs changes, and the thread
-counts are inputs, since OpenROAD's results depend on them.
+command among them): ``make signoff THREADS=8 ROUTE_THREADS=12
+ECO_NEW_CELLS=0`` builds every stage to GDS and runs the views, the whole
+sign-off and the project's own checks, as Release 1.2.1 was built;
+``make views`` alone rebuilds the views from the final database. Stages
+rerun only when the content of their inputs changes, and the thread
+counts and ``ECO_NEW_CELLS`` are inputs, since OpenROAD's results depend
+on them. Without ``ECO_NEW_CELLS=0`` the ECO adds a delay cell on the
+activation store's write enable and routes every signal net again, which
+gives another layout that must pass its own ``make signoff``.
 
-Stage times of run r18 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
-floorplan about 1 minute, global placement 7.9, placement 6.5, clock tree
-28.3 (its repair 24.3, at one thread), global route and its repair 78.2
-(at one thread), detailed route 42.6 (41.0 GB at its peak), ECO 1.8
-(threshold swaps alone; an ECO that adds cells routes every net again,
-48.5 minutes in run r14), final 2.9, views 10.3; the whole sign-off run
-30.4 minutes, beside the own checks, picture and reports; 3 hours 33 minutes in
-all.
+Stage times of run r23 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
+floorplan about 2 minutes, global placement 13.0, placement 7.6, clock
+tree 46.8 (its repair 38.5, at one thread), global route and its repair
+93.0 (the repair 90.3, at one thread), detailed route 163.9 (38.0 GB at
+its peak), ECO 3 (threshold swaps alone), final 4.6, views 20; the whole
+sign-off run 65 minutes, beside the own checks, picture and reports; about
+seven hours in all.
 
 Repeatability. Since commit ``5a7c464`` two builds of one commit at the
 pinned thread counts give the same bytes (specification, section
@@ -435,4 +432,7 @@ same hashes at all 34 steps and the same final files
 routes at ROUTE_THREADS = 12 do not fit side by side in 48 GB: build one
 after the other. A rebuild whose views match ``views/hortator.sha256`` is
 the released layout; any other must pass its own ``make signoff`` before
-its views are used.
+its views are used. Run r23's build was not repeated, and its flow
+has changed since runs r18 and r18b (the clock trees and gates of runs
+r19 to r21, the reset gates at their pins, the split route stage), so
+its repeatability is not shown.

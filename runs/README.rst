@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 to r11, r13 to r20 and r22, the final database; for run r21, the tree stage; for run r23, the global route's repair; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11, r13 to r20, r22 and r23, the final database; for run r21, the tree stage; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -285,15 +285,15 @@ without taps or macros.
      - `r22_port_repairs.rst`_
    * - r23
      - 9bdc1c6; the mended core reset synchronisers, the route stage split
-       (development run from a clean clone, in its detailed route when
-       recorded)
-     - global-route repair (flow's report)
-     - +10.8
+       (make final views and make signoff from a clean clone, ECO without
+       new cells, views at a94eb71; SIGNOFF PASS, Release 1.2.1)
+     - final (sign-off)
+     - +11.25
      - 0
-     - -0.9 (FF)
+     - +5.79 (FF)
      - 0
-     - not run
-     - 11,458 (tree)
+     - 0
+     - 11,691.5 (sign-off)
      - `r23_crossings_repair.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst

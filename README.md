@@ -11,69 +11,58 @@ experts after a router pass, and merge combines two experts' partial sums
 with their gates. Configuration and the gate table are reached over APB3 on
 a separate 100 MHz clock.
 
-The block is **signed off**. Release 1.2 is run r18, a whole
-`make signoff THREADS=8 ROUTE_THREADS=12` from a clean clone of commit
-`115df3f` (`runs/r18_release.rst`): SIGNOFF PASS with nothing pending and
-the `rebuilt` check passing against the views committed in `views/`, every
-own check passed, and it meets the block's integration margin (setup
-+10.05 ps at SS, hold +6.37 ps at FF). Its layout is the same, byte for
-byte, as that of runs r17a and r17b (commit `5a7c464`, the same stage
-inputs) and of run r18b, a second clean-clone build of commit `115df3f`.
-Release 1.1 (run r16) and Release 1.0 (run r14) are kept below as history.
-Release 1.2's RTL has three faults at the ports
-that the RTL on main repairs (commits `2f5279b`, `44a9f78` and `b720b69`;
-Hortator-MOE design review, section Faults found at the ports): a core
-reset pulse between two `clk` edges lets a transfer complete while the
-core is in reset, a router pass at four lanes can answer with the next
-router pass's experts, and a core reset at a `pclk` edge can hang the APB
-bus. No layout of that RTL is signed off yet. Run r22, a clean-clone
-build of commit `7ce76c8` and its whole `make signoff`, met every bar of
-Release 1.2 (setup +11.19 ps at SS, hold +7.10 ps at FF, 81,771 cells)
-but gave SIGNOFF FAIL: the sign-off's crossings check found that the
-repairs' core reset synchronisers fed a first stage to more than its own
-second stage (`runs/r22_port_repairs.rst`; design review, fault 17).
-Commit `b720b69` mends that, and CI now runs the crossings check on the
-floorplan's netlist; run r23, a clean-clone build of commit `9bdc1c6`,
-lays the mended RTL out (`runs/r23_crossings_repair.rst`): its global-route
-repair ended at +10.8 ps setup at SS and -0.9 ps hold at FF on one
-endpoint, and its detailed route was stopped in its pass 3 (3,933 markers
-after pass 2) when the working time ended. Release 1.3, which recovers power and area, is in progress
-(section Release 1.3); its development runs r19 to r21 are not signed
-off.
+The block is **signed off**. Release 1.2.1 is run r23, a clean-clone build
+of commit `9bdc1c6` with its views recorded at commit `a94eb71`, and the
+whole `make signoff THREADS=8 ROUTE_THREADS=12 ECO_NEW_CELLS=0` of that
+clone (`runs/r23_crossings_repair.rst`): SIGNOFF PASS with nothing pending,
+the locked limits compared and the `rebuilt` check passing against the
+views committed in `views/`, every own check passed, and it meets the
+block's integration margin (setup +11.25 ps at SS, hold +5.79 ps at FF).
+It lays out the RTL that repairs three faults at the ports of Release 1.2
+(commits `2f5279b`, `44a9f78` and `b720b69`; Hortator-MOE design review,
+section Faults found at the ports): a core reset pulse between two `clk`
+edges let a transfer complete while the core was in reset, a router pass
+at four lanes could answer with the next router pass's experts, and a core
+reset at a `pclk` edge could hang the APB bus. The outline and the pins
+are frozen and unchanged. Release 1.2 (run r18), Release 1.1 (run r16) and
+Release 1.0 (run r14) are kept below as history. Release 1.3, which
+recovers power and area, is in progress (section Release 1.3); its
+development runs r19 to r21 are not signed off.
 
-<img src="runs/r18_layout.png" width="640" alt="Final layout of run r18: the eight weight banks along the north with their hatched channels, the activation and scale stores in the south, standard cells in grey, and the empty notch to the northeast">
+<img src="runs/r23_layout.png" width="640" alt="Final layout of run r23: the eight weight banks along the north with their hatched channels, the activation and scale stores in the south, standard cells in grey, and the empty notch to the northeast">
 
-The picture shows run r18's final database without wiring: macros in light
+The picture shows run r23's final database without wiring: macros in light
 green, standard cells in grey, the bank channels and the activation store's
 pin channel hatched, and the notch empty to the northeast.
 
 ## Targets and results
 
-Figures are from run r18 (`make signoff` of commit `115df3f`, THREADS = 8,
-ROUTE_THREADS = 12): its whole sign-off run (`runs/signoff.csv`), its final
+Figures are from run r23 (the clean-clone build of commit `9bdc1c6` and its
+`make signoff` at commit `a94eb71`, THREADS = 8, ROUTE_THREADS = 12,
+ECO_NEW_CELLS = 0): its whole sign-off run (`runs/signoff.csv`), its final
 report, its own checks and its views, unless a row names another run.
 "Estimate" marks figures that rest on the SRAMs' typical-only views.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup slack, 889 ps | met at SS, FF and TT in both modes; integration margin +10 ps at SS in func | met: func +10.05 ps at SS (`fill_tdata[16]` into the skid buffer), +114.5 ps at TT, +150.6 ps at FF; shift +44.7 ps at SS, +271.9 ps at TT, +401.2 ps at FF (estimate) | r18 sign-off |
-| Hold slack | met at every corner; integration margin +5 ps | met: +6.37 ps at FF (a scan shift path inside `clk`), +8.11 ps at SS, +9.87 ps at TT, in both modes | r18 sign-off |
-| Single-cycle paths | bank read to lane operand and the INT32 accumulate loop in one cycle | intact: 384 lane operand registers reached from the banks through combinational logic only, worst setup +192.9 ps at SS; 192 INT32 accumulators each on their own loop, worst setup +166.5 ps at SS | r18 `make single-cycle-final` |
-| Sustained throughput, fraction of peak | at least 0.875 | 95.57 weights a cycle at 3 lanes, 0.996 (120.01 at 4 lanes outside the release, 0.938) | bench `workload`, r18 sign-off; `tests/lanes` in r18 |
+| Setup slack, 889 ps | met at SS, FF and TT in both modes; integration margin +10 ps at SS in func | met: func +11.25 ps at SS (`u_prefetch.bank_fill_select[27]` into bank 2's write data; from an input +13.3 ps), +135.7 ps at TT, +198.9 ps at FF; shift +84.4 ps at SS, +315.0 ps at TT, +440.5 ps at FF (estimate) | r23 sign-off |
+| Hold slack | met at every corner; integration margin +5 ps | met: +5.79 ps at FF (`u_activation.act_write_enable` into the activation store's write enable, estimate), +26.1 ps at SS, +17.2 ps at TT, in both modes | r23 sign-off |
+| Single-cycle paths | bank read to lane operand and the INT32 accumulate loop in one cycle | intact: 384 lane operand registers reached from the banks through combinational logic only, worst setup +234.6 ps at SS; 192 INT32 accumulators each on their own loop, worst setup +110.0 ps at SS | r23 `make single-cycle-final` |
+| Sustained throughput, fraction of peak | at least 0.875 | 95.57 weights a cycle at 3 lanes, 0.996 (120.01 at 4 lanes outside the release, 0.938) | bench `workload`, r23 sign-off; `tests/lanes` in r23 |
 | Lanes | 3 to 4 | 3, from the first synthesis (79,586 cells at 3 lanes, 91,141 at 4) | specification, opening section |
-| Placed standard cells | about 80,000 planned (specification, opening section), 10% either way; the requirements estimated about 52,000 at 4 lanes, before the kit's scan flops with only an inverted output and the fixed fill crossbar, gate table and fill buffers | 83,193 in the final database (1.04 times the planned 80,000), 6,286 of them hold cells; 69,007 after synthesis | r18 |
-| Utilization over the notched core | 46% at the start | 49.3% final (cells, taps and macros, 25,503 um2 over 51,757 um2) | r18 |
-| Outline | 4:3 less the NE corner (35% x 40%); die area at most 62,700 um2 (locked goal) | 289.17 x 216.81 um less 101.20 x 86.67 um; bounding box 62,695 um2, die as drawn 53,924 um2, notched core 51,757 um2 | r18 |
-| Clock | slew at most 60 ps at TT, port registers near the mean arrival | clk latency 564.0 ps at SS and 334.2 ps at FF, register spread 95.9 and 64.6 ps; clock slew 36.8 ps at TT; clk port skew 21.7 ps at SS (limit 44.5); pclk 235.6 ps at SS and 144.1 ps at FF | r18 sign-off and views |
-| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 10 of 10 runs pass on RTL and final netlist; 100% of lines and branches (3 of 485 points excluded with their reason); 29 of 30 and 20 of 20 | r18 sign-off |
-| SLVT share | at most 28% | 5,026 of 83,193 cells (6.04%) | r18 |
-| Routing | no overflow, no marker | 0 overflow; 0 markers after the route stage; the ECO made threshold swaps only and did not route again; 0 opens, shorts or rule violations at sign-off; 1,022,990 um of wire | r18 |
-| DRC, LVS | clean | DRC: 0 violations in the 128 of 638 windows that the deck ran on (51,319 markers in 15 rules that stock blocks also break, not judged); LVS: 0 opens or shorts in the GDS trace (no device deck for ASAP7) | r18 sign-off |
-| Static IR drop | 3% a rail | 0.71% VDD and 0.96% VSS (4.95 and 6.70 mV), fed from the 27 M7 pin shapes of each rail (estimate) | r18 sign-off |
-| Power | reported | 110.8 mW at TT with the workload activity at 1.125 GHz: 66.6 mW in the SRAMs (their Liberty power, 33.6 mW, and the fixed macro powers, 33.0 mW), 44.2 mW in the standard cells, 9.9 mW of it clock, 1.4 mW leakage (estimate) | r18 sign-off |
-| Slew, capacitance | within Liberty's limits | met: worst 257.3 ps against 320 ps, 9.29 fF against 23.04 fF | r18 sign-off |
-| RTL comparison | every register proved | passes: every register of the RTL proved against the final netlist (compared with scan_en = 0) | r18 sign-off |
-| Rebuild | (the release's own aim) two clean-clone builds of one commit give the same bytes | runs r18 and r18b, and runs r17a and r17b before them: equal database hashes after every step and equal final database, netlist, GDS, SPEF and views; `rebuilt` passes against `views/` | r18, r18b |
+| Placed standard cells | about 80,000 planned (specification, opening section), 10% either way; the requirements estimated about 52,000 at 4 lanes, before the kit's scan flops with only an inverted output and the fixed fill crossbar, gate table and fill buffers | 82,797 in the final database (1.03 times the planned 80,000), 6,532 of them hold cells; 70,238 after synthesis | r23 |
+| Utilization over the notched core | 46% at the start | 49.0% final (cells, taps and macros, 25,366 um2 over 51,757 um2) | r23 |
+| Outline | 4:3 less the NE corner (35% x 40%); die area between 62,690 and 62,700 um2 (locked limits) | 289.17 x 216.81 um less 101.20 x 86.67 um, from fixed numbers; bounding box 62,694.9 um2, die as drawn 53,924 um2, notched core 51,757 um2 | r23 |
+| Clock | slew at most 60 ps at TT, port registers near the mean arrival | clk latency 425.2 ps at SS and 260.4 ps at FF, register spread 55.2 and 37.1 ps; clock slew 35.1 ps at TT; clk port skew 27.3 ps at SS (limit 44.5); pclk 157.2 ps at SS and 99.4 ps at FF | r23 sign-off and views |
+| Bench, coverage, mutants | all runs pass; 90% of lines and branches; 26 of 30 and 14 of 20 mutants | 11 of 11 runs pass on the RTL, and on the synthesised and final netlists from four start states each; 100% of lines and branches (952 and 358; 3 points excluded with their reason); 29 of 30 and 19 of 20 (the control survivor is caught by `make release-edges` since commit `3fa88af`, not in the sign-off's draw; section Status) | r23 sign-off |
+| SLVT share | at most 28% | 3,468 of 82,797 cells (4.19%) | r23 |
+| Routing | no overflow, no marker | 0 overflow; 0 markers after the route stage; the ECO made six threshold swaps and did not route again; 0 opens, shorts or rule violations at sign-off; 952,779 um of wire | r23 |
+| DRC, LVS | clean | DRC: 0 violations in the 128 of 638 windows that the deck ran on (54,745 markers in 15 rules that stock blocks also break, not judged); LVS: 0 opens or shorts in the GDS trace (no device deck for ASAP7) | r23 sign-off |
+| Static IR drop | 3% a rail | 0.55% VDD and 0.66% VSS (3.84 and 4.62 mV), fed from the 27 M7 pin shapes of each rail (estimate) | r23 sign-off |
+| Power | reported | 107.9 mW at TT with the workload activity at 1.125 GHz: 66.6 mW in the SRAMs (their Liberty power, 33.6 mW, and the fixed macro powers, 33.0 mW), 41.3 mW in the standard cells, 7.3 mW of it clock tree and gates, 1.4 mW leakage (estimate) | r23 sign-off |
+| Slew, capacitance | within Liberty's limits | met: worst 271.4 ps against 320 ps, 10.82 fF against 23.04 fF | r23 sign-off |
+| RTL comparison | every register proved | passes: every register of the RTL proved against the final netlist (compared with scan_en = 0) | r23 sign-off |
+| Rebuild | (the release's own aim) two clean-clone builds of one commit give the same bytes | not repeated for run r23; runs r18 and r18b, and runs r17a and r17b before them, gave equal database hashes after every step and equal final files; run r23's `rebuilt` passes against the views recorded from it | r18, r18b |
 
 The locked limits' `cells = 104000` is a ceiling at twice the requirements'
 estimate, which the sign-off's size check multiplies by 1.5; it is not the
@@ -89,7 +78,7 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis and floorplan with the sign-off's crossings check on the floorplan's netlist; global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `7aba6d5` (1,042 s, beside run r23's tree stage), of commit `7ce76c8` (1,419 s, beside run r22's tree stage), of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change records and the specification |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis and floorplan with the sign-off's crossings check on the floorplan's netlist; global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the three-edge release rule with its bad input, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `7aba6d5` (1,042 s, beside run r23's tree stage), of commit `7ce76c8` (1,419 s, beside run r22's tree stage), of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change records and the specification |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | The clock tree, the global route with its repair, the detailed route, the ECO on the routed database, fill and GDS |
 | `make crossings` | The sign-off's crossings check on the floorplan's netlist (`signoff run ... --only crossings -D stage=2_floorplan`), in CI |
@@ -101,15 +90,20 @@ project's sign-off and which the project does not replace or wrap.
 | `make bench` | `signoff run signoff/hortator.toml --only lock,design,bench,mutants,coverage` |
 | `make signoff` | Every stage to GDS, then the views, then side by side the whole sign-off run (figures recorded in `runs/signoff.csv`), the project's own checks, the layout picture and the reports |
 | `make check-final`, `make single-cycle-final`, `make scan-shift` | The layout target check, the single-cycle path check and the scan shift simulation on the final database and netlist |
-| `make lanes`, `make apb-split`, `make reset-x`, `make outline-test` | The bench at both lane counts (with `router_stall` at four lanes), the APB bench that forces a split of the slave's flops at a core reset, the four-state reset simulation, and the layout check's bad-input test of the frozen outline |
+| `make lanes`, `make apb-split`, `make reset-x`, `make release-edges`, `make outline-test` | The bench at both lane counts (with `router_stall` at four lanes), the APB bench that forces a split of the slave's flops at a core reset, the four-state reset simulation, the bench's rule that the handshake outputs are low at the first three `clk` edges after `rst_n` rises with its bad input, and the layout check's bad-input test of the frozen outline |
 
 `THREADS` (default 8) is pinned, since OpenROAD's results depend on it, and routing uses
-`ROUTE_THREADS` (default 12). `build/` may be a link to a cache folder. A
-whole `make signoff` took 3 hours 33 minutes in run r18: the global-route
-repair (78.2 minutes, at one thread for repeatability), detailed routing
-(42.6 minutes, 41.0 GB at its peak, so two builds cannot route side by
-side in 48 GB), the tree stage (28.3 minutes) and the sign-off run (30.4
-minutes, beside the own checks) took most of it.
+`ROUTE_THREADS` (default 12). `ECO_NEW_CELLS` (default 1) lets the ECO add
+delay cells, which routes every signal net again; Release 1.2.1 was built
+with `ECO_NEW_CELLS=0`, and the setting is an input of the ECO stage, so
+`make signoff THREADS=8 ROUTE_THREADS=12 ECO_NEW_CELLS=0` rebuilds it.
+`build/` may be a link to a cache folder. Run r23's stages took: global
+placement 13.0 minutes, placement 7.6, tree stage 46.8, global route and
+its repair 93.0 (repair at one thread for repeatability), detailed route
+163.9 (38.0 GB at its peak, so two builds cannot route side by side in 48
+GB), ECO 3, final 4.6, views 20; its whole `make signoff` 72 minutes (the
+sign-off run 65, beside the own checks). A build and its sign-off take
+about seven hours.
 
 ## Layout of the repository
 
@@ -134,10 +128,10 @@ Closed (each with its run or commit):
   count, with both single-cycle paths in one stage each. RTL freeze is
   declared at commit `3528e8d` (specification, section RTL freeze).
 - The reference model, bench runs that all pass on the RTL and on the
-  final netlist (ten in run r18; `reset_pulse` joined them on main, eleven
-  runs), coverage (lines and branches above the bars, with the
-  unreachable merge saturation branches excluded) and mutants at their bars
-  (29 of 30 and 20 of 20), all in CI but the netlist runs.
+  synthesised and final netlists (eleven in run r23), coverage (lines and
+  branches above the bars, with the unreachable merge saturation branches
+  excluded) and mutants at their bars (29 of 30 and 19 of 20 in run r23),
+  all in CI but the netlist runs.
 - The synthesis that keeps the RTL's register names (commit `a76eac1`):
   the RTL comparison passes on run r16's final database.
 - Slew and capacitance met (runs r13 to r16), after the north pin order
@@ -154,10 +148,12 @@ Closed (each with its run or commit):
   (commit `c33bbfe`) met both; its verdict failed only on the pending row
   of Release 1.0's miss, under which nothing failed any more, and commit
   `66424eb` removed that row.
-- Sign-off: run r18, a whole `make signoff` from a clean clone of commit
-  `115df3f`, gave SIGNOFF PASS with `signoff/pending` empty and `rebuilt`
-  passing, and every own check passed in it (Release 1.2). Run r16 did the
-  same for Release 1.1.
+- Sign-off: run r23, a clean-clone build of commit `9bdc1c6` and its whole
+  `make signoff` at commit `a94eb71`, gave SIGNOFF PASS with
+  `signoff/pending` empty, the locked limits compared and `rebuilt`
+  passing, and every own check passed in it (Release 1.2.1; section
+  Release 1.2.1). Run r18 did the same for Release 1.2 and run r16 for
+  Release 1.1.
 - Hand-off views from the release run, with the hand-off SDC for each mode
   and corner read back without the sign-off's helper.
 - CI: `.ci/run` passed on a clean clone of commit `7aba6d5` (1,042 s, beside run r23's tree stage; the first with `make crossings`), on a clean clone of commit `7ce76c8` (1,419 s, beside run r22), on clean clones of commits `44a9f78` (1,404 s) and `5a3b8fb` (1,336 s), both beside run r21, of commit `32aaf83` (943 s, of which global placement 11.8 minutes), of commit `899170d` (741 s) and of commit `44f4910` (616 s), and on commits `5a7c464` and `d7c04d1` (685 and about 605 s); before that in 601 s on a clean clone of commit `374ad90`
@@ -177,7 +173,9 @@ Closed (each with its run or commit):
   (design review, section Faults found at the ports). The repairs'
   synchronisers have the structure that the sign-off's crossings check
   asks for (commit `b720b69`, design review, fault 17), judged in CI on the
-  floorplan's netlist by `make crossings`.
+  floorplan's netlist by `make crossings`. The repaired RTL is laid out on
+  the frozen outline and signed off in run r23 (Release 1.2.1), with every
+  bar of Release 1.2 held.
 - The frozen outline held by the flow: `flow/outline.tcl` fixes the die
   and the notch, the floorplan places them whatever the cell area, and the
   layout check compares the die, the notch and all 1,123 signal pins with
@@ -192,76 +190,63 @@ Closed (each with its run or commit):
 
 Open, and known weaknesses:
 
-- The layout and sign-off of the repaired RTL. Run r22 (a clean clone of
-  commit `7ce76c8`, `runs/r22_port_repairs.rst`) laid out the first form
-  of the repairs with no setup miss after placement, a global-route repair
-  that reached its margin, no router marker and an ECO of one threshold
-  swap, and its whole `make signoff` passed 27 checks with setup +11.19 ps
-  at SS, hold +7.10 ps at FF, 81,771 cells (1.02 of the plan), SLVT
-  4.89%, IR drop 0.65% and clk latency 429.6 ps at SS, but failed
-  `crossings`: the six copies of the core reset synchroniser shared one
-  first stage, and the APB side's error flag read the first stage of its
-  `reset_sample`. Commit `b720b69` gives each copy a whole synchroniser and
-  takes the first stage off the error flag; an acknowledge that the APB
-  side takes at the edge at which it samples the core reset now ends the
-  access normally (interface, section Resets), and the bench's last
-  position of the short-reset sweep accepts either end. The crossings
-  check had never run before a layout; `make crossings` (in CI) runs it on
-  the floorplan's netlist, where it fails on run r22's and passes on
-  commit `b720b69`'s. Run r23 (a clean clone of commit `9bdc1c6`,
-  `runs/r23_crossings_repair.rst`) lays out the mended RTL: placement
-  +7.4 ps setup at SS, tree stage -11.9 ps, global-route repair +10.8 ps
-  setup at SS and -0.9 ps hold at FF on one endpoint that a step after the
-  hold passes moved (not yet read), so its ECO will likely need delay
-  cells and a second route of every net. Its detailed route, ECO, final
-  database, views and whole `make signoff` remain.
-  Until a layout of this RTL signs off, Release 1.2 is the signed-off
-  layout, with the three faults, and `views/` holds its views.
-- A whole build now takes about five and a half hours at run r22's stage
-  times (global placement 18.0 minutes, tree stage 53.2, global route and
-  repair 106.5, detailed route 134.1), against 3 hours 33 minutes in run
-  r18, so a build and its sign-off do not fit in one working stretch. The
-  route stage is now split at the repaired global route (`make grt`, then
-  `make route`), so a build stopped in the detailed route starts again
-  there. The detailed route's threefold time is not explained: its
-  script is run r18's, and its markers after the second pass lie in a
-  band below the bank row.
-
-- Release 1.3's aims for power, area and clock latency are not met yet
-  (section Release 1.3, runs r19 and r20). Run r20 failed the sign-off's
-  slew limit on the clock gates' test enables and hold at FF by 3.9 ps on
-  one APB input.
-- An ECO that adds even one cell routes every signal net again, about an
-  hour at this size (run r20 wanted one delay cell and was run with
-  `ECO_NEW_CELLS=0` instead).
-
-- The margins are thin: setup +10.05 ps at SS, 0.05 ps over the
-  integration margin's +10 ps (the fill port's window, `fill_tdata[16]`
-  into the skid buffer; inside the block the fill write path at +11.2 ps),
-  and hold +6.37 ps at FF, 1.37 ps over its +5 ps (scan shift paths
-  between neighbouring registers). The flow's own view of the port path
-  read +11.6 ps, 1.5 ps more than the sign-off's, so the ECO, which swaps
-  to 11 ps, stopped just over the aim. The SRAMs' views are typical only,
-  so every path through them is an estimate (10% derate).
-- The global-route repair ended at +5.4 ps of setup at SS against its
-  22 ps margin, so the detailed route's shift (13.3 ps) was left to the
-  ECO's threshold swaps.
-- Builds are long: every `repair_timing` runs at one thread for
-  repeatability, so the tree stage took 28.3 minutes and the global-route
-  repair 78.2 in run r18 (12.3 and 16.1 in run r16), and a whole
-  `make signoff` 3 hours 33 minutes.
-- Two detailed routes at ROUTE_THREADS = 12 do not fit side by side in
-  48 GB (41.0 GB at the peak in run r18): run r18b's first detailed route
-  was stopped by the kernel for memory and ran again after run r18's
-  sign-off (`runs/r18_release.rst`).
-- The ECO's incremental route (rerouting only changed nets) is not used: it
-  stopped on DRT-1231 at scan pins of untouched flops in run r11, and the
-  cause was not looked into again. Runs r15 and r16 needed no route in the
-  ECO; an ECO that adds cells routes every net again (48.5 minutes in run
-  r14).
+- The hold margin is thin: +5.79 ps at FF, 0.79 ps over the integration
+  margin's +5 ps, on `u_activation.act_write_enable` into the activation
+  store's write enable, whose 50 ps hold time comes from the SRAM's
+  typical-only view (estimate). The ECO's threshold swaps reached +5.8 ps
+  and can slow nothing more on that path; the delay cell that its 6 ps
+  margin asks for would route every signal net again, so Release 1.2.1 was
+  built with `ECO_NEW_CELLS=0` (`runs/r23_crossings_repair.rst`).
+- Setup is +11.25 ps at SS, 1.25 ps over the integration margin, on the
+  fill write path into bank 2.
+- A build and its sign-off take about seven hours at run r23's stage times
+  (section Building), against 3 hours 33 minutes in run r18, so they do
+  not fit in one working stretch. The route stage is split at the repaired
+  global route (`make grt`, then `make route`), so a build stopped in the
+  detailed route starts again there; run r23 did so.
+- The detailed route takes about four times run r18's (162.0 minutes in
+  run r23, 42.6 in run r18), with its markers after the second pass in a
+  band below the bank row; the cause is not known. The same route took
+  33.8 minutes for its pass 0 in one try and 47.1 in the other, with the
+  same markers.
+- An ECO that adds even one cell routes every signal net again, about as
+  long as the detailed route (runs r20 and r23 each wanted one delay cell
+  and ran with `ECO_NEW_CELLS=0`). The incremental route of only the
+  changed nets stopped on DRT-1231 at scan pins of untouched flops in run
+  r11, and its passes each swept the whole die; it is not used.
+- A control mutant survived run r23's sign-off (19 of 20, above the bar
+  of 14): copy 0 of the core reset synchroniser, the core's own, with its
+  first stage never reset, which releases the core one edge early so that
+  `cmd_ready` rises at the third `clk` edge after `rst_n` rises. The
+  interface now states that the five handshake outputs are low at the
+  first three edges (section Resets), and `make release-edges` (in CI and
+  the own checks; commit `3fa88af`) runs the bench with that rule
+  (`+release_hold=3`) on the RTL, where `core_reset`, `reset_pulse` and
+  `apb_core_reset` pass, and on the RTL with that first stage never reset,
+  where all three fail, as they must. The bench holds the outputs to two
+  edges by default, because with the three-edge rule on, the sign-off's
+  mutant harness failed `reset_pulse` with no mutant on: in its Yosys
+  model the mutant's select sits on that first stage's reset (`rst_n`
+  or the select), and the run went on as if a 120 ps pulse with no edge
+  inside had not reset it. Whether the harness's model or the simulator
+  is at fault is not settled, so the sign-off's own draw still counts the
+  mutant as a survivor, and run r23's own checks did not yet include
+  `make release-edges`.
 - One mutant survives inside the bars: an inverted clock pin on one lane's
   second-accumulator gate, which captures the same value half a cycle early
   and changes no port (`runs/mutants.rst`).
+- Release 1.3's aims for power and area are not met (section Release
+  1.3); run r23's clk latency meets its 450 ps aim.
+- The SRAMs' views are typical only, so every path through them and their
+  power are estimates (10% derate).
+- Builds are long: every `repair_timing` runs at one thread for
+  repeatability (tree stage 46.8 minutes and global-route repair 90.3 in
+  run r23).
+- Two detailed routes at ROUTE_THREADS = 12 do not fit side by side in
+  48 GB (38.0 GB at the peak in run r23, 41.0 GB in run r18).
+- Run r23's build was not repeated. Its flow has changed since runs r18
+  and r18b, the last pair that gave the same bytes, so its repeatability
+  is not shown.
 - The RTL's immediate assertions are guarded by the synchronised core reset,
   so a simulation that starts from random flop values before any reset can
   fire one at time 0.
@@ -293,12 +278,16 @@ tree by level. The development runs, none of them a release:
 - Run r22 (`runs/r22_port_repairs.rst`, commit `7ce76c8`): run r21's flow
   on the repaired RTL with the reset gates at the pins, to a final
   database and a whole `make signoff` (SIGNOFF FAIL on crossings only).
+- Run r23 (`runs/r23_crossings_repair.rst`, commit `9bdc1c6`): the same
+  flow on the mended synchronisers; SIGNOFF PASS, Release 1.2.1, which
+  carries Release 1.3's clock trees and gates but none of its aims for
+  power and area.
 
-| Aim | Run r18 | Run r19 | Run r20 | Run r22 | Status |
-|---|---|---|---|---|---|
-| Power outside the SRAMs at most 39.8 mW at TT | 44.21 mW | 40.72 mW (clock tree and gates 6.46 mW) | 41.58 mW (clock tree and gates 7.53 mW) | 41.49 mW (clock tree and gates 7.44 mW) | open |
-| Standard-cell area at most 11,238 um2 | 11,829.1 um2 | 11,705.1 um2 | 11,668.2 um2 | 11,700.4 um2 | open |
-| clk latency at SS at most 450 ps | 564.0 ps | 517.4 ps | 455.8 ps | 429.6 ps | met in run r22, which is not signed off |
+| Aim | Run r18 | Run r19 | Run r20 | Run r22 | Run r23 | Status |
+|---|---|---|---|---|---|---|
+| Power outside the SRAMs at most 39.8 mW at TT | 44.21 mW | 40.72 mW (clock tree and gates 6.46 mW) | 41.58 mW (clock tree and gates 7.53 mW) | 41.49 mW (clock tree and gates 7.44 mW) | 41.27 mW (clock tree and gates 7.27 mW) | open |
+| Standard-cell area at most 11,238 um2 | 11,829.1 um2 | 11,705.1 um2 | 11,668.2 um2 | 11,700.4 um2 | 11,691.5 um2 | open |
+| clk latency at SS at most 450 ps | 564.0 ps | 517.4 ps | 455.8 ps | 429.6 ps | 425.2 ps | met in run r23 (Release 1.2.1) |
 
 The gate copies took 62 ps off the latency but added 1.07 mW of clock tree
 and gate power, so run r20's power outside the SRAMs is 0.86 mW above run
@@ -313,6 +302,58 @@ the tree stage now repairs them with the case analysis lifted (commit
 `32aaf83`, not yet run). Setup was +13.8 ps at SS. Keeping registers
 inverted fails the sign-off's RTL comparison, and synthesis without ABC's
 buffering gave a larger placed design, so the mapping of Release 1.2 stays.
+
+## Release 1.2.1
+
+Release 1.2.1 is the build of commit `9bdc1c6` by run r23, with its views
+recorded at commit `a94eb71`: `make final views THREADS=8 ROUTE_THREADS=12`
+from a clean clone (the ECO with `ECO_NEW_CELLS=0`), then the whole `make
+signoff THREADS=8 ROUTE_THREADS=12 ECO_NEW_CELLS=0` from the same clone
+fast-forwarded to `a94eb71`, with the whole sign-off run recorded
+(`runs/signoff.csv`), the own checks, the picture and the reports
+(`runs/r23_crossings_repair.rst`). It lays out the RTL that repairs the
+three faults at the ports, with the synchronisers that the crossings check
+asks for, on the frozen outline. It replaces Release 1.2; the ports,
+their budgets, the outline and the pins are unchanged (`hortator.lef` is
+the same, byte for byte).
+
+- Verdict: SIGNOFF PASS (29 checks passed; frozen, antenna, levels and
+  faults not applicable, and record not applicable since `--record` wrote
+  `runs/signoff.csv`), with `signoff/pending` empty, the locked limits
+  compared (lock 3 of 3, the die area between 62,690 and 62,700 um2 among
+  the goals) and `rebuilt` passing with 8 of 8 items; crossings passed
+  with 7 of 7. Every own check, the picture and the reports passed in the
+  same `make signoff`.
+- Margins against the integration margin (+10 ps setup at SS in func, +5
+  ps hold at every corner): setup +11.25 ps at SS in func
+  (`u_prefetch.bank_fill_select[27]` into bank 2's write data), +84.4 ps
+  in shift; hold +5.79 ps at FF (`u_activation.act_write_enable` into the
+  activation store's write enable, estimate), +26.1 ps at SS and +17.2 ps
+  at TT in both modes. Both single-cycle paths intact (+234.6 and +110.0
+  ps at SS); 82,797 placed cells (1.03 of the plan), SLVT 4.19%.
+- Hold cells by path class (TT, estimate): bank inputs 231, fill ports
+  2,942, APB inputs 241, other ports 894, inside `pclk` 406, inside `clk`
+  1,818; 6,532 cells, 553.9 um2 and 834.5 uW in all (Release 1.2: 6,286
+  cells, 528.5 um2, 801.5 uW).
+- Against Release 1.2: the clk latency at SS is 425.2 ps (564.0 ps
+  before), power outside the SRAMs 41.27 mW (44.21), standard-cell area
+  11,691.5 um2 (11,829.1), and the wire 6.9% shorter; the flow adds
+  Release 1.3's clock trees and gates (runs r19 to r21), the reset gates
+  and synchronisers placed at their pins, and the route stage split at the
+  repaired global route.
+- SHA-256: GDS `d81d469c52fb20352239133754357296b9f51f2d0c0709060f1158dc0f5f6ace`, SPEF at SS and FF (one extraction) `ee282bb1565e96eaf0106484a0781c2b6d09b91f9e9b6c9fc7128f91f1d9c180`; the
+  committed views' hashes are in `views/hortator.sha256`.
+- The ECO ran with `ECO_NEW_CELLS=0`: its six threshold swaps (five for hold) took hold at
+  FF from -3.6 to +5.8 ps in the flow's view, over the +5 ps bar and 0.2 ps
+  under the ECO's 6 ps margin for a delay cell, which would have routed
+  all 84,893 signal nets again (about 160 minutes). `make signoff` gives
+  the same layout only with `ECO_NEW_CELLS=0` on its command line, since
+  the setting is a stage input of the ECO.
+
+No ECO or metal change outside the flow made this layout or Release 1.2's:
+both ECOs are the flow's ECO stage (`flow/eco.tcl` with
+`flow/eco_hold.tcl`, `flow/eco_cells.tcl` and `flow/eco_swaps.tcl`), run
+by `make`, so no separate ECO script or patch is kept.
 
 ## Release 1.2
 
