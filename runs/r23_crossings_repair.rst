@@ -257,5 +257,8 @@ Not run or not checked
   which fails on that mutant made by hand and passes on the RTL); with
   the rule on in the bench itself, the sign-off's mutant harness failed
   ``reset_pulse`` with no mutant on, so the bench keeps two edges by
-  default and the harness still counts the survivor. ``make
-  release-edges`` was not part of this run's own checks.
+  default and the harness still counts the survivor. The sign-off's
+  gatesim check, run on this build's netlists from a scratch clone whose
+  bench defaulted to the three-edge rule, passed 22 of 22, so the
+  netlists meet the rule. ``make release-edges`` was not part of this
+  run's own checks.

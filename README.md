@@ -228,10 +228,19 @@ Open, and known weaknesses:
   mutant harness failed `reset_pulse` with no mutant on: in its Yosys
   model the mutant's select sits on that first stage's reset (`rst_n`
   or the select), and the run went on as if a 120 ps pulse with no edge
-  inside had not reset it. Whether the harness's model or the simulator
-  is at fault is not settled, so the sign-off's own draw still counts the
-  mutant as a survivor, and run r23's own checks did not yet include
-  `make release-edges`.
+  inside had not reset it. The sign-off's gatesim check with the rule on
+  (a scratch clone whose bench defaulted to three edges, against run r23's
+  build) passed all 22 runs on the synthesised and final netlists, so the
+  design meets the rule and the miss lies in the harness's model of the
+  RTL; why that model misses the reset (the model or the simulator) is
+  not settled. The sign-off's draw therefore still counts the mutant as a
+  survivor, `make release-edges` stands in for it, and run r23's own
+  checks did not yet include `make release-edges`.
+- At a core reset, an APB acknowledge that the APB side takes at the edge
+  at which it samples the core reset ends its access normally (interface,
+  section Resets; design review, fault 17), so the bench's short-reset
+  sweep accepts either end at its last position only; the earlier
+  positions still require `apb_pslverr`.
 - One mutant survives inside the bars: an inverted clock pin on one lane's
   second-accumulator gate, which captures the same value half a cycle early
   and changes no port (`runs/mutants.rst`).
