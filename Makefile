@@ -1,8 +1,9 @@
 DESIGN := hortator
 THREADS ?= 8
 ROUTE_THREADS ?= 12
-# 0 keeps the ECO to threshold swaps, without new cells and a second route.
-ECO_NEW_CELLS ?= 1
+# 0 keeps the ECO to threshold swaps, as the views in views/ were built;
+# 1 lets it add delay cells for hold, and then route every signal net again.
+ECO_NEW_CELLS ?= 0
 BUILD_DIR := build/$(DESIGN)
 FLOW_DIR := flow
 LOG_DIR := $(BUILD_DIR)/logs

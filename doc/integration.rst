@@ -400,15 +400,18 @@ How to rebuild
 --------------
 
 From a clean checkout, with the tools named in the README (the ``signoff``
-command among them): ``make signoff THREADS=8 ROUTE_THREADS=12
-ECO_NEW_CELLS=0`` builds every stage to GDS and runs the views, the whole
-sign-off and the project's own checks, as Release 1.2.1 was built;
-``make views`` alone rebuilds the views from the final database. Stages
-rerun only when the content of their inputs changes, and the thread
-counts and ``ECO_NEW_CELLS`` are inputs, since OpenROAD's results depend
-on them. Without ``ECO_NEW_CELLS=0`` the ECO adds a delay cell on the
-activation store's write enable and routes every signal net again, which
-gives another layout that must pass its own ``make signoff``.
+command among them): ``make signoff`` builds every stage to GDS and runs
+the views, the whole sign-off and the project's own checks, with the
+settings that Release 1.2.1 was built with as its defaults (THREADS = 8,
+ROUTE_THREADS = 12, ECO_NEW_CELLS = 0); ``make views`` alone rebuilds the
+views from the final database. Stages rerun only when the content of their
+inputs changes, and the thread counts and ``ECO_NEW_CELLS`` are inputs,
+since OpenROAD's results depend on them. With ``ECO_NEW_CELLS=1`` the ECO
+adds a delay cell on the activation store's write enable and routes every
+signal net again, which gives another layout and another netlist: the
+``rebuilt`` check then fails against the views in ``views/``, and that
+layout must pass its own ``make signoff``. No run has built it with this
+commit's ECO.
 
 Stage times of run r23 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
 floorplan about 2 minutes, global placement 13.0, placement 7.6, clock

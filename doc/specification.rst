@@ -947,13 +947,19 @@ Layers and power grid
   cells' wires off.
   Setup is repaired to a 5 ps margin. A resize that repair makes cannot be
   made without new wires, so it is undone, its cell held, and the swaps
-  chosen again (run r14c). After the second full route below, a second
-  pass chooses the swaps again on the new wires (run r14b).
-  ``ECO_NEW_CELLS=0`` keeps it to threshold swaps, without delay cells and
-  the second full detailed route; it is part of the stage's hash, and run
-  r13 used it for the session's time.
-- When the swaps leave a hold miss, each endpoint under a 5 ps margin gets
-  delay cells in front of it (HB1, taken up to HB4 while the path misses
+  chosen again (run r14c). Drivers of pins over the slew limit then take
+  the next faster flavour of their cell (RVT to LVT, LVT to SLVT) where
+  hold keeps its margin. The test enable nets are among them, since the
+  SDC holds ``scan_en`` at 0 and the repairs after the tree stage leave a
+  constant net alone, on placement estimates without a margin for the
+  routed wires, while the timer and the sign-off judge its slew. After the second
+  full route below, a second pass chooses the swaps again on the new wires
+  (run r14b). ``ECO_NEW_CELLS=0``, the default, keeps it to threshold
+  swaps, without delay cells and the second full detailed route; it is
+  part of the stage's hash, and Release 1.2.1 was built with it.
+- With ``ECO_NEW_CELLS=1``, when the swaps leave a hold miss, each
+  endpoint under the 6 ps margin gets delay cells in front of it, placed
+  on the endpoint's pin (HB1, taken up to HB4 while the path misses
   and setup at SS keeps 15 ps), and a driver over the slew limit is
   replaced by the smallest cell of its function that keeps its loads 10%
   under the limit on the extracted wire. These cells are legalised around

@@ -50,7 +50,8 @@ if { ![file exists $route_markers_report] } {
   error "ECO: $route_markers_report is missing, so the routed markers are unknown"
 }
 set route_markers [count_markers $route_markers_report]
-# Slew and capacitance limits, as the routed wires load them.
+# Slew and capacitance limits, as the routed wires load them. The timer
+# gives the test enable nets their slew although the SDC holds scan_en at 0.
 proc electrical_violations { } {
   return [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 }
@@ -96,6 +97,25 @@ proc vt_free_name { master_name } {
   regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} base
   return $base
 }
+# The cells whose master differs from the routed database's, as a list of
+# threshold swaps {name master} and a list of other resizes
+# {name before after}.
+proc eco_changes { masters_before } {
+  set swaps {}
+  set resized {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $masters_before $name] && [dict get $masters_before $name] ne $master } {
+      if { [vt_free_name [dict get $masters_before $name]] eq [vt_free_name $master] } {
+        lappend swaps [list $name $master]
+      } else {
+        lappend resized [list $name [dict get $masters_before $name] $master]
+      }
+    }
+  }
+  return [list $swaps $resized]
+}
 set masters_before {}
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
@@ -116,19 +136,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   # with the setup swaps.
   set hold_swapped [hold_vt_swaps $hold_margin 50 ECO]
   puts "ECO $hold_swapped threshold swaps for hold, worst hold slack [format %.1f [worst_hold_slack]] ps over SS and FF"
-  set swaps {}
-  set resized {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if { [dict exists $masters_before $name] && [dict get $masters_before $name] ne $master } {
-      if { [vt_free_name [dict get $masters_before $name]] eq [vt_free_name $master] } {
-        lappend swaps [list $name $master]
-      } else {
-        lappend resized [list $name [dict get $masters_before $name] $master]
-      }
-    }
-  }
+  lassign [eco_changes $masters_before] swaps resized
   puts "ECO [llength $swaps] threshold swaps, [llength $resized] other resizes"
   if { [llength $resized] == 0 || ($new_cells && [worst_hold_slack] < $hold_margin) || $round == 3 } {
     break
@@ -145,6 +153,17 @@ for { set round 1 } { $round <= 3 } { incr round } {
 foreach inst $held {
   $inst setDoNotTouch 0
 }
+
+# SLEW BY THRESHOLD VOLTAGE
+# Drivers of pins over the slew limit take a faster flavour of their cell
+# (flow/eco_cells.tcl). The test enable nets are among them: the repairs
+# after the tree stage leave a constant net alone, and the SDC holds
+# scan_en at 0. A pin that still misses is reported after the ECO and
+# judged by the sign-off.
+set slew_swapped [eco_slew_vt_swaps $hold_margin]
+lassign [eco_changes $masters_before] swaps resized
+puts "ECO $slew_swapped threshold swaps for slew, [electrical_violations] slew and capacitance violations,\
+  [llength $swaps] threshold swaps in all"
 
 # SLEW, CAPACITANCE AND HOLD
 # Paths that the swaps leave under the hold margin get a delay cell each,

@@ -76,11 +76,12 @@ proc eco_hold_cells { hold_margin setup_margin } {
       continue
     }
     set pin [get_pins $name]
-    set db_pin [sta::sta_to_db_pin $pin]
-    set inst [$db_pin getInst]
-    set location [$inst getLocation]
-    set x [ord::dbu_to_microns [lindex $location 0]]
-    set y [ord::dbu_to_microns [lindex $location 1]]
+    # The delay cell goes on the endpoint's pin, not on its cell's origin:
+    # an SRAM's pin lies up to 47 um from the macro's origin, a wire that a
+    # delay cell cannot drive within the slew limit.
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     for { set step 1 } { $step <= 6 } { incr step } {
       set hold [eco_pin_hold_slack $pin]
       if { $hold eq {} || $hold >= $hold_margin } {
@@ -208,4 +209,73 @@ proc eco_by_width { widths a b } {
     return $difference
   }
   return [string compare $a $b]
+}
+
+# SLEW BY THRESHOLD VOLTAGE
+# A driver of a pin over the slew limit takes the next faster flavour of
+# its cell (RVT to LVT, LVT to SLVT), which shares the layout, so no wire
+# changes and the extracted parasitics stay valid. A swap that takes the
+# worst hold slack below the margin, or lower where it already was below,
+# is taken back. Returns the number of cells swapped; pins left over the
+# limit are reported by the ECO.
+proc faster_master { master_name } {
+  if { [regsub {_ASAP7_75t_R$} $master_name {_ASAP7_75t_L} faster] } {
+    return $faster
+  }
+  if { [regsub {_ASAP7_75t_L$} $master_name {_ASAP7_75t_SL} faster] } {
+    return $faster
+  }
+  return {}
+}
+
+proc eco_slew_vt_swaps { hold_margin } {
+  set db [ord::get_db]
+  set swapped 0
+  for { set round 1 } { $round <= 2 } { incr round } {
+    set drivers {}
+    dict for {name limit} [eco_slew_pins] {
+      # Ports have no instance part in their names.
+      if { [string first / $name] < 0 } {
+        puts "ECO slew: left $name, a port"
+        continue
+      }
+      set net [get_nets -of_objects [get_pins $name]]
+      foreach pin [get_pins -of_objects $net] {
+        if { [get_property $pin direction] eq "output" } {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+          if { $inst ne "NULL" && ![[$inst getMaster] isBlock] } {
+            dict set drivers [$inst getName] $inst
+          }
+        }
+      }
+    }
+    if { [dict size $drivers] == 0 } {
+      break
+    }
+    set round_swaps 0
+    dict for {name inst} $drivers {
+      set before [[$inst getMaster] getName]
+      set faster [faster_master $before]
+      if { $faster eq {} || [$db findMaster $faster] eq "NULL" } {
+        puts "ECO slew: $name ($before) has no faster flavour"
+        continue
+      }
+      set hold_before [worst_hold_slack]
+      $inst swapMaster [$db findMaster $faster]
+      set hold_after [worst_hold_slack]
+      if { $hold_after < $hold_margin && $hold_after < $hold_before } {
+        $inst swapMaster [$db findMaster $before]
+        puts "ECO slew: $name from $before to $faster taken back, worst hold slack\
+          [format %.1f $hold_before] to [format %.1f $hold_after] ps"
+        continue
+      }
+      puts "ECO slew: $name from $before to $faster"
+      incr round_swaps
+    }
+    incr swapped $round_swaps
+    if { $round_swaps == 0 } {
+      break
+    }
+  }
+  return $swapped
 }

@@ -93,10 +93,12 @@ project's sign-off and which the project does not replace or wrap.
 | `make lanes`, `make apb-split`, `make reset-x`, `make release-edges`, `make outline-test` | The bench at both lane counts (with `router_stall` at four lanes), the APB bench that forces a split of the slave's flops at a core reset, the four-state reset simulation, the bench's rule that the handshake outputs are low at the first three `clk` edges after `rst_n` rises with its bad input, and the layout check's bad-input test of the frozen outline |
 
 `THREADS` (default 8) is pinned, since OpenROAD's results depend on it, and routing uses
-`ROUTE_THREADS` (default 12). `ECO_NEW_CELLS` (default 1) lets the ECO add
-delay cells, which routes every signal net again; Release 1.2.1 was built
-with `ECO_NEW_CELLS=0`, and the setting is an input of the ECO stage, so
-`make signoff THREADS=8 ROUTE_THREADS=12 ECO_NEW_CELLS=0` rebuilds it.
+`ROUTE_THREADS` (default 12). `ECO_NEW_CELLS` (default 0, as Release
+1.2.1 was built) keeps the ECO to threshold swaps; `ECO_NEW_CELLS=1` lets
+it add delay cells for hold, which routes every signal net again and gives
+another netlist, so the `rebuilt` check then fails against `views/`. The
+setting is an input of the ECO stage, and `make signoff` with the defaults
+runs Release 1.2.1's settings.
 `build/` may be a link to a cache folder. Run r23's stages took: global
 placement 13.0 minutes, placement 7.6, tree stage 46.8, global route and
 its repair 93.0 (repair at one thread for repeatability), detailed route
@@ -355,9 +357,8 @@ the same, byte for byte).
 - The ECO ran with `ECO_NEW_CELLS=0`: its six threshold swaps (five for hold) took hold at
   FF from -3.6 to +5.8 ps in the flow's view, over the +5 ps bar and 0.2 ps
   under the ECO's 6 ps margin for a delay cell, which would have routed
-  all 84,893 signal nets again (about 160 minutes). `make signoff` gives
-  the same layout only with `ECO_NEW_CELLS=0` on its command line, since
-  the setting is a stage input of the ECO.
+  all 84,893 signal nets again (about 160 minutes). `ECO_NEW_CELLS=0` is
+  `make`'s default, and the setting is a stage input of the ECO.
 
 No ECO or metal change outside the flow made this layout or Release 1.2's:
 both ECOs are the flow's ECO stage (`flow/eco.tcl` with
