@@ -410,8 +410,8 @@ since OpenROAD's results depend on them. With ``ECO_NEW_CELLS=1`` the ECO
 adds a delay cell on the activation store's write enable and routes every
 signal net again, which gives another layout and another netlist: the
 ``rebuilt`` check then fails against the views in ``views/``, and that
-layout must pass its own ``make signoff``. No run has built it with this
-commit's ECO.
+layout must pass its own ``make signoff``. No run has built that layout
+with the ECO's delay cells placed on the endpoint's pin or its slew swaps.
 
 Stage times of run r23 (THREADS = 8, ROUTE_THREADS = 12): synthesis and
 floorplan about 2 minutes, global placement 13.0, placement 7.6, clock
