@@ -435,7 +435,8 @@ same hashes at all 34 steps and the same final files
 routes at ROUTE_THREADS = 12 do not fit side by side in 48 GB: build one
 after the other. A rebuild whose views match ``views/hortator.sha256`` is
 the released layout; any other must pass its own ``make signoff`` before
-its views are used. Run r23's build was not repeated, and its flow
-has changed since runs r18 and r18b (the clock trees and gates of runs
-r19 to r21, the reset gates at their pins, the split route stage), so
-its repeatability is not shown.
+its views are used. Run r24, a clean clone's ``make signoff`` at the
+defaults, gave run r23's final GDS, SPEF and views byte for byte, with
+run r23's stage figures and netlist after the global route
+(``runs/r24_default_rebuild.rst``); its step hashes were not compared,
+since run r23's were not kept.

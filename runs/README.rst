@@ -4,7 +4,7 @@ Runs
 Every run that decided something, with the figures that its own reports
 gave. Setup is at SS and hold at FF, both with the 5% derates and the SDC's
 uncertainty, at the last stage that the run finished (for runs r6 to r8,
-global route; for runs r9 to r11, r13 to r20, r22 and r23, the final database; for run r21, the tree stage; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
+global route; for runs r9 to r11, r13 to r20 and r22 to r24, the final database; for run r21, the tree stage; for run r12, the repair at global route; for run r13a, the tree stage's setup repair). Before the clock tree the clocks are ideal, so the hold figure
 there only marks where hold repair will be needed. Overflow is global-route
 overflow, and DRC is the detailed router's count. Area is standard-cell area
 without taps or macros.
@@ -295,11 +295,24 @@ without taps or macros.
      - 0
      - 11,691.5 (sign-off)
      - `r23_crossings_repair.rst`_
+   * - r24
+     - af620b5 to the route, then 4c77386; make signoff at its defaults
+       (ECO_NEW_CELLS = 0) from a clean clone; run r23's GDS, SPEF and
+       views byte for byte, SIGNOFF PASS
+     - final (sign-off)
+     - +11.25
+     - 0
+     - +5.79 (FF)
+     - 0
+     - 0
+     - 11,691.5 (sign-off)
+     - `r24_default_rebuild.rst`_
 
 .. _r1_first_placement.rst: r1_first_placement.rst
 .. _r21_port_faults.rst: r21_port_faults.rst
 .. _r22_port_repairs.rst: r22_port_repairs.rst
 .. _r23_crossings_repair.rst: r23_crossings_repair.rst
+.. _r24_default_rebuild.rst: r24_default_rebuild.rst
 .. _r2_r3_reset_paths.rst: r2_r3_reset_paths.rst
 .. _r5_placement.rst: r5_placement.rst
 .. _r6_clock_tree.rst: r6_clock_tree.rst

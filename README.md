@@ -18,6 +18,10 @@ clone (`runs/r23_crossings_repair.rst`): SIGNOFF PASS with nothing pending,
 the locked limits compared and the `rebuilt` check passing against the
 views committed in `views/`, every own check passed, and it meets the
 block's integration margin (setup +11.25 ps at SS, hold +5.79 ps at FF).
+Run r24, a clean clone built to the detailed route at commit `af620b5`
+(stage inputs unchanged since) and then `make signoff` at commit `4c77386`
+with no setting on its command line, rebuilt it byte for byte, the same
+GDS, SPEF and views, with SIGNOFF PASS (`runs/r24_default_rebuild.rst`).
 It lays out the RTL that repairs three faults at the ports of Release 1.2
 (commits `2f5279b`, `44a9f78` and `b720b69`; Hortator-MOE design review,
 section Faults found at the ports): a core reset pulse between two `clk`
@@ -62,7 +66,7 @@ report, its own checks and its views, unless a row names another run.
 | Power | reported | 107.9 mW at TT with the workload activity at 1.125 GHz: 66.6 mW in the SRAMs (their Liberty power, 33.6 mW, and the fixed macro powers, 33.0 mW), 41.3 mW in the standard cells, 7.3 mW of it clock tree and gates, 1.4 mW leakage (estimate) | r23 sign-off |
 | Slew, capacitance | within Liberty's limits | met: worst 271.4 ps against 320 ps, 10.82 fF against 23.04 fF | r23 sign-off |
 | RTL comparison | every register proved | passes: every register of the RTL proved against the final netlist (compared with scan_en = 0) | r23 sign-off |
-| Rebuild | (the release's own aim) two clean-clone builds of one commit give the same bytes | not repeated for run r23; runs r18 and r18b, and runs r17a and r17b before them, gave equal database hashes after every step and equal final files; run r23's `rebuilt` passes against the views recorded from it | r18, r18b |
+| Rebuild | (the release's own aim) two clean-clone builds of one commit give the same bytes | met: run r24, a clean clone's `make signoff` at the defaults, gave run r23's final GDS, SPEF and views byte for byte, and its stage figures and its netlist after the global route match run r23's (step hashes not compared); runs r18 and r18b, and runs r17a and r17b before them, gave equal database hashes after every step | r24, r18, r18b |
 
 The locked limits' `cells = 104000` is a ceiling at twice the requirements'
 estimate, which the sign-off's size check multiplies by 1.5; it is not the
@@ -78,7 +82,7 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis and floorplan with the sign-off's crossings check on the floorplan's netlist; global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the three-edge release rule with its bad input, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `eaa95d4` (1,407 s, with `make release-edges`), of commit `7aba6d5` (1,042 s, beside run r23's tree stage), of commit `7ce76c8` (1,419 s, beside run r22's tree stage), of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change records and the specification |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis and floorplan with the sign-off's crossings check on the floorplan's netlist; global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the three-edge release rule with its bad input, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `0658da7` (about 16 minutes, beside run r24's tree stage), of commit `eaa95d4` (1,407 s, with `make release-edges`), of commit `7aba6d5` (1,042 s, beside run r23's tree stage), of commit `7ce76c8` (1,419 s, beside run r22's tree stage), of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change records and the specification |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | The clock tree, the global route with its repair, the detailed route, the ECO on the routed database, fill and GDS |
 | `make crossings` | The sign-off's crossings check on the floorplan's netlist (`signoff run ... --only crossings -D stage=2_floorplan`), in CI |
@@ -201,16 +205,32 @@ Open, and known weaknesses:
   built with `ECO_NEW_CELLS=0` (`runs/r23_crossings_repair.rst`).
 - Setup is +11.25 ps at SS, 1.25 ps over the integration margin, on the
   fill write path into bank 2.
-- A build and its sign-off take about seven hours at run r23's stage times
-  (section Building), against 3 hours 33 minutes in run r18, so they do
-  not fit in one working stretch. The route stage is split at the repaired
-  global route (`make grt`, then `make route`), so a build stopped in the
-  detailed route starts again there; run r23 did so.
-- The detailed route takes about four times run r18's (162.0 minutes in
-  run r23, 42.6 in run r18), with its markers after the second pass in a
-  band below the bank row; the cause is not known. The same route took
-  33.8 minutes for its pass 0 in one try and 47.1 in the other, with the
-  same markers.
+- `ECO_NEW_CELLS=1` is not signed off. Its last build, a clean build of
+  commit `af620b5`, failed the sign-off's electrical check: 14 SE pins
+  over the 320 ps slew limit at FF (worst `u_activation.beat_data[166]`'s,
+  327.6 ps) and the output of the ECO's delay cell at SS (378.8 ps). The
+  ECO now places a delay cell on its endpoint's pin and gives a driver
+  over the slew limit a faster threshold flavour, both tested on run
+  r24's placement only (`runs/r24_default_rebuild.rst`); no run has built
+  that layout since.
+- The test enable nets (`scan_en` to the flops' SE pins) keep no margin
+  for the routed wires: the SDC holds `scan_en` at 0, so the global-route
+  repair, which gives every other net a 35% slew margin, leaves them
+  alone, and they are sized at placement and at the tree stage on
+  placement estimates only. Run r23's route, which run r24 repeated, kept
+  them within the limit; a second full route (`ECO_NEW_CELLS=1`) can take
+  them over. Repairing them in the global-route repair with the case
+  analysis lifted, as the tree stage does, changes the layout and needs a
+  release run.
+- A build and its sign-off took about seven hours at run r23's stage times
+  (section Building) and 4 hours 38 minutes in run r24, on another machine,
+  against 3 hours 33 minutes in run r18. The route stage is split at the
+  repaired global route (`make grt`, then `make route`), so a build
+  stopped in the detailed route starts again there; run r23 did so.
+- The detailed route took 162.0 minutes in run r23 and 71.8 in run r24,
+  the same route with the same markers after each pass on two machines,
+  against 42.6 in run r18; how much of that is the design and how much
+  the machine is not known.
 - An ECO that adds even one cell routes every signal net again, about as
   long as the detailed route (runs r20 and r23 each wanted one delay cell
   and ran with `ECO_NEW_CELLS=0`). The incremental route of only the
@@ -255,9 +275,9 @@ Open, and known weaknesses:
   run r23).
 - Two detailed routes at ROUTE_THREADS = 12 do not fit side by side in
   48 GB (38.0 GB at the peak in run r23, 41.0 GB in run r18).
-- Run r23's build was not repeated. Its flow has changed since runs r18
-  and r18b, the last pair that gave the same bytes, so its repeatability
-  is not shown.
+- Run r24 repeated run r23's build and compared its stage figures, its
+  netlist after the global route and its final GDS, SPEF and views; the
+  step hashes were not compared, since run r23's were not kept.
 - The RTL's immediate assertions are guarded by the synchronised core reset,
   so a simulation that starts from random flop values before any reset can
   fire one at time 0.
