@@ -82,7 +82,7 @@ project's sign-off and which the project does not replace or wrap.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis and floorplan with the sign-off's crossings check on the floorplan's netlist; global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the three-edge release rule with its bad input, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `0658da7` (about 16 minutes, beside run r24's tree stage), of commit `eaa95d4` (1,407 s, with `make release-edges`), of commit `7aba6d5` (1,042 s, beside run r23's tree stage), of commit `7ce76c8` (1,419 s, beside run r22's tree stage), of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change records and the specification |
+| `make ci` | The test command that CI runs (`.ci/run`): `signoff` lock, design, bench, mutants and coverage; synthesis and floorplan with the sign-off's crossings check on the floorplan's netlist; global placement, with the early sign-off, the layout target check (the frozen outline and pins included) and the single-cycle path check on the global placement; the bad-input tests of the single-cycle check and of the frozen outline; both lane counts with the router stall case at four lanes, the four-state reset simulation, the forced APB split, the three-edge release rule with its bad input, the reference model tests, and the tests of the view hash check and of the GDS date clearing. It passed with an empty HOME on a clean clone of commit `5b3d256` (1,280 s), of commit `0658da7` (about 16 minutes, beside run r24's tree stage), of commit `eaa95d4` (1,407 s, with `make release-edges`), of commit `7aba6d5` (1,042 s, beside run r23's tree stage), of commit `7ce76c8` (1,419 s, beside run r22's tree stage), of commit `44a9f78` (1,404 s, beside run r21's global-route repair and a placement) and of commit `5a3b8fb` (1,336 s), and before that on commits `32aaf83` (943 s) and `44f4910` (616 s); the later commits change records and the specification |
 | `make synth`, `make floorplan`, `make gpl`, `make place` | One stage each, into `build/hortator/`; a stage reruns when the content of its inputs changes |
 | `make cts`, `make grt`, `make route`, `make eco`, `make final` | The clock tree, the global route with its repair, the detailed route, the ECO on the routed database, fill and GDS |
 | `make crossings` | The sign-off's crossings check on the floorplan's netlist (`signoff run ... --only crossings -D stage=2_floorplan`), in CI |
